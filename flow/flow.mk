@@ -42,7 +42,8 @@ LINK_CTS_INPUTS = $(LINK_STAMPS)/place.hash $(FLOW_ROOT)/flow/common/cts_setup.t
   $(FLOW_ROOT)/flow/common/connect_supplies.tcl $(FLOW_ROOT)/flow/common/clock_leaf_slew.tcl \
   $(FLOW_ROOT)/flow/common/scan_restitch.tcl
 LINK_GLOBAL_ROUTE_INPUTS = $(LINK_STAMPS)/cts.hash $(FLOW_ROOT)/flow/common/route_rules.tcl \
-  $(FLOW_ROOT)/flow/common/clock_layers.tcl $(FLOW_ROOT)/flow/common/post_global_route.tcl
+  $(FLOW_ROOT)/flow/common/clock_layers.tcl $(FLOW_ROOT)/flow/common/post_global_route.tcl \
+  $(FLOW_ROOT)/flow/common/clock_guides.tcl
 LINK_ROUTE_INPUTS = $(LINK_STAMPS)/global_route.hash
 LINK_ECO_INPUTS = $(LINK_STAMPS)/route.hash $(FLOW_ROOT)/flow/common/route_eco.tcl \
   $(FLOW_ROOT)/flow/common/route_extract.tcl \
@@ -59,7 +60,7 @@ link_section = awk -v want='$(1)' 'BEGIN {section = "early"} /^\# ($(LINK_SECTIO
 # that make redoes the stage on content and never on dates alone.
 define link_hash
 	@mkdir -p $(LINK_STAMPS)
-	@{ sha256sum $(2); $(if $(3),$(call link_section,$(3)) | sha256sum;) echo "$(LINK_RTL) $(LINK_DONT_USE) $(LINK_ORFS_ARGS)"; } | sha256sum | cut -d' ' -f1 > $(1).new
+	@{ sha256sum $(2) | cut -d' ' -f1; $(if $(3),$(call link_section,$(3)) | sha256sum;) echo "$(LINK_RTL) $(LINK_DONT_USE) $(LINK_ORFS_ARGS)"; } | sha256sum | cut -d' ' -f1 > $(1).new
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "link: $(notdir $(basename $(1))) inputs changed"; fi
 endef
 
@@ -206,6 +207,23 @@ link-check-tests: link-place-gp
 	    echo "link: $$(basename $$case) fails as it should:"; grep -h "^FAIL" $(LINK_CHECKS)/$$(basename $$case).log; \
 	  fi; \
 	done
+
+# The clock guide check must pass on the global route and fail on its bad
+# case, which adds guides away from the pins on the wrong layers.
+.PHONY: link-check-clock-guides
+link-check-clock-guides: $(LINK_RESULTS)/5_1_grt.odb
+	@mkdir -p $(LINK_CHECKS)
+	@echo "link: clock guide check of 5_1_grt.odb"
+	CHECK_DB=$(LINK_RESULTS)/5_1_grt.odb CHECK_EDIT= \
+	  $(LINK_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eqm_link/clock_guides_case.tcl RUN_LOG_NAME_STEM=clock_guides
+	@if CHECK_DB=$(LINK_RESULTS)/5_1_grt.odb CHECK_EDIT=$(FLOW_ROOT)/tests/cases/clock_guides_off_pin/edit.tcl \
+	    $(LINK_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eqm_link/clock_guides_case.tcl RUN_LOG_NAME_STEM=clock_guides_off_pin \
+	    > $(LINK_CHECKS)/clock_guides_off_pin.log 2>&1; then \
+	  echo "link: clock_guides_off_pin passed the check, which should have failed"; exit 1; \
+	fi
+	@grep -q "FLW-0941" $(LINK_CHECKS)/clock_guides_off_pin.log \
+	  || { echo "link: clock_guides_off_pin failed without FLW-0941"; tail -5 $(LINK_CHECKS)/clock_guides_off_pin.log; exit 1; }
+	@echo "link: clock_guides_off_pin fails as it should:"; grep -h "^added\|FLW-0941" $(LINK_CHECKS)/clock_guides_off_pin.log
 
 # Placed timing and worst paths
 link-report-place: $(LINK_RESULTS)/3_place.odb

@@ -26,9 +26,16 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $pins]
 }
 
-# Repair setup and hold on the extracted wires
+# Repair capacitance and slew on the extracted wires
+# The fast corner's capacitance limits are the lower ones, and the estimate
+# at global route can leave a routed output over them (_22032_/Y at 24.1 fF
+# against 23.0 in one run), so the limits are repaired again here.
 remove_fillers
 global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+repair_design -verbose
+
+# Repair setup and hold on the extracted wires
 set margin $::env(LINK_ECO_HOLD_MARGIN)
 if {$::env(LINK_ECO_SETUP)} {
   repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
