@@ -18,3 +18,4 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,no
 2026-12-25-link-closure,2026-12-25,79f017a,eqm_link,detailed route,0.019,0.000,0.003,0,0,8471,24777,pins unchanged; M5 straps off the die edge; scan by clock leaf (1147+117 hold buffers); signoff FAIL only on stale rows and clock slew 87.8 ps at TT; IR 0.52%; clock-layer rule 707
 2026-12-25-top-timing,2026-12-25,d2a6ffd,eqm_top,detailed placement,-0.033,-0.171,,,,,,partition Liberty; repair on worst tenth in 466 s; -0.448 before repair; own_module placed by its loads; release group 260 of 6808 cells outside its box
 2026-12-25-top-timing,2026-12-25,d2a6ffd,eqm_top,clock tree,-0.254,-120.927,-0.181,,,133011,,no repair; partition trunk from the port; tree without insertion delay; partition pins 235-366 ps; top registers 414-839 ps; stock tree on the same placement -0.464
+2026-12-25-link-clock-rules,2026-12-25,5608fc8,eqm_link,detailed route,0.018,0.000,0.005,0,0,8472,24775,leaves behind macros get own buffers at the tree (19 added; 5 resized); trunk nets rerouted alone on M5-M6; clock pin slew 47.0 ps at TT; clock-layer rule 596; IR 0.996%; signoff PASS with --record
