@@ -591,6 +591,19 @@ skew through the hierarchy     90 ps      limit 100 ps
 ============================== ========== ==========================================
 
 These are plan figures until clock-tree synthesis of each level reports them.
+
+As built, the tree builder makes one tree for each of 13 regions of the
+top's registers (four in the spine, four in each edge strip and the west
+column), each under a root buffer at its centre, after every clock gate is
+moved to the middle of its registers. The builder's own tree above the
+region roots is then replaced by the trunk, which drives the region roots
+and the partition pins from buffers at its two branch points. The early
+regions are padded at their roots, and the partition branches until the
+middle of the partitions' registers meets that of the top's registers. The
+partition's own insertion delay comes from the clock tree paths of its slow
+timing view. On the first routed top (run 2026-12-25-top-route) the spread
+over both levels was 88 ps and the largest arrival 658 ps at SS (late, on
+placement parasitics).
 Each partition is hardened with its own tree, and the top sees it through the
 partition's timing view, whose clock arcs include that tree. The trunk routes
 on M5 and M6, because M7 leaves only minimum-width wires between its reserved

@@ -75,16 +75,20 @@ export SKIP_REPORT_METRICS = 1
 # Clock tree
 export PRE_CTS_TCL = $(TOP_FLOW)/cts_setup.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
-# The partitions' insertion delay is taken care of by their own trunk
-# (cts_setup.tcl), so the tree builder is told to ignore it.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -no_insertion_delay
+# The partitions' clock pins are parked off clk_core while the tree is built
+# (cts_setup.tcl), so the builder balances the top's gated and ungated
+# registers with the gates' insertion delay, and post_cts.tcl hangs the
+# partitions on a trunk of their own (trunk.tcl).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
-# This pass takes the tree to routing without repair. The tree's setup skew
-# of 629 ps left 1,874 endpoints failing, which repair cannot mend, and in
-# its first three minutes the repair left the worst endpoint unchanged.
+# Repair after the tree is off in this pass. Setup repair stalled on clock
+# gate enables that no resizing mends (450 passes in 20 minutes moved the
+# total by 1%), and hold repair inserted 3,400 buffers in 25 minutes with its
+# worst endpoint unchanged.
 export TOP_CTS_REPAIR = 0
+export TOP_CTS_SETUP_ITERATIONS = 0
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_rules.tcl
@@ -94,7 +98,7 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_global_route.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # Detailed routing
-export DETAILED_ROUTE_END_ITERATION = 3
+# The router runs to the end, with no limit on its passes.
 
 # Finishing
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_rc.tcl

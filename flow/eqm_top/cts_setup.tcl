@@ -5,28 +5,67 @@ source $::env(LINK_COMMON)/padding.tcl
 # Estimate clock wires on M5, where the trunk will be routed
 set_wire_rc -clock -layer M5
 
-# Find the partitions and the clock port
+# Take the partitions' clock pins off clk_core while the tree is built.
+# With a partition on the tree, the builder puts every cell with insertion
+# delay on one macro tree with the top's clock gates, and delays the register
+# tree to the partition's internal latency (run 2026-12-25-top-timing: gates
+# at up to 774 ps, registers at about 940 ps). Built without insertion delay,
+# the gated branches were left unbalanced (414 to 839 ps). The builder now
+# sees the top's registers and gates alone, with insertion delay, and
+# post_cts.tcl hangs the partitions on a trunk of their own, balanced
+# against the top's registers.
 set block [ord::get_db_block]
-set partitions {}
+set ::top_partition_pins {}
+set parked [odb::dbNet_create $block clk_trunk_parked]
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} { lappend partitions [$inst getName] }
+    if {![[$inst getMaster] isBlock]} continue
+    set iterm [$inst findITerm clk_core]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "cts_setup: [$inst getName] has no clk_core connection"
+    }
+    $iterm disconnect
+    $iterm connect $parked
+    lappend ::top_partition_pins [$inst getName]
 }
-set dbu [$block getDbUnitsPerMicron]
-set port_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
-set root_x [expr {[$port_box xCenter] / double($dbu)}]
-set root_y [expr {[$port_box yCenter] / double($dbu) - 2.0}]
+if {[llength $::top_partition_pins] != 8} {
+    error "cts_setup: found [llength $::top_partition_pins] partitions, expected 8"
+}
+puts "Clock tree: [llength $::top_partition_pins] partition clock pins parked off clk_core"
 
-# Move the partitions' clock pins onto a trunk of their own. With insertion
-# delay on, the tree builder puts the top's clock gates on the partitions' tree
-# and delays the register tree to the partitions' internal latency, so every
-# gate enable from those registers missed by hundreds of ps. The tree is
-# therefore built without insertion delay, and post_cts.tcl drives the trunk
-# straight from the port, so that the partition pins lead the top's registers by
-# about the partition's own tree.
-insert_buffer -net clk_core -buffer_cell BUFx16f_ASAP7_75t_L -location [list $root_x $root_y] \
-    -load_pins [lmap name $partitions {get_pins $name/clk_core}] \
-    -buffer_name clk_trunk_root -net_name clk_trunk
-# Keep the buffer's name, to which insert_buffer may have added a number
-set partition_pin [[$block findInst [lindex $partitions 0]] findITerm clk_core]
-set ::top_trunk_root [[[[$partition_pin getNet] getFirstOutput] getInst] getName]
-puts "Clock tree: [llength $partitions] partitions on their own trunk from $::top_trunk_root"
+# Move each clock gate to the middle of the registers that it clocks
+# The placer puts a gate beside the logic of its enable. Gate _62754_ stood
+# 200 um west of its 27 registers, and the builder delayed the whole region
+# to match that one gated branch. The enable has the cycle to travel; the
+# gated clock does not.
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set moved 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set box [[$iterm getInst] getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    if {![llength $xs]} continue
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    incr moved
+}
+detailed_placement
+puts "Clock tree: $moved clock gates moved to their registers"
+
+# Split the top's sinks into regions with a root buffer each
+# The top's registers sit in four bands (the spine, the strips along the north
+# and south edges, and the west column). Built as one tree, the builder's
+# branch points fell between the bands, and a leaf at the south-east corner
+# hung from a branch in the west of the spine (461 to 773 ps of latency).
+# Each region now gets its own tree under a root buffer at its centre, and
+# post_cts.tcl pads the early regions.
+source $::env(TOP_FLOW)/trunk.tcl
+top_split_regions

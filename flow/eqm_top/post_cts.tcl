@@ -1,26 +1,44 @@
-# Top clock tree completion and repair
+# Top clock tree completion: partition trunk, latency match, repair
 
 source $::env(TOP_FLOW)/stage_report.tcl
+source $::env(TOP_FLOW)/trunk.tcl
 
-# Drive the partition trunk from the clock port
-set block [ord::get_db_block]
-set trunk_input [[$block findInst $::top_trunk_root] findITerm A]
-$trunk_input disconnect
-$trunk_input connect [[$block findBTerm clk_core] getNet]
-puts "Clock tree: $::top_trunk_root driven from the clk_core port"
+# A snapshot of the tree as the builder left it, for work on the steps below
+write_db $::env(RESULTS_DIR)/4_1_tree.odb
+
+# Drive the region roots and the partitions from a trunk of their own
+set_propagated_clock [get_clocks clk_core]
+top_build_trunk
+
+# Pad the early regions, then the partitions' trunk
+top_match_regions
+top_match_trunk
+top_report_latency "after the trunk"
+
+# Legalize the trunk and delay buffers
+detailed_placement
+check_placement -verbose
 
 # Read the constraints again with the tree built
 # The port delays then count from the mean clock arrival at the registers.
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
+top_report_latency "legalized"
+write_db $::env(RESULTS_DIR)/4_1_trunk.odb
 top_stage_summary "clock tree before repair"
 report_clock_skew -setup -scenes slow -digits 1
 report_clock_skew -hold -scenes fast -digits 1
 
 # Repair setup and hold against the built tree, unless this pass leaves it out
+# Setup repair is bounded: it stalls on the clock gate enables that the
+# gnt ready inputs drive (-429 ps, run 2026-12-25-top-route), which no
+# resizing mends, and 450 passes in 20 minutes moved the total by 1%.
 if {$::env(TOP_CTS_REPAIR)} {
-    repair_timing_helper
+    if {$::env(TOP_CTS_SETUP_ITERATIONS) > 0} {
+        repair_timing_helper -setup -max_iterations $::env(TOP_CTS_SETUP_ITERATIONS)
+    }
+    repair_timing_helper -hold
     detailed_placement
     check_placement -verbose
 }

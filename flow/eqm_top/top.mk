@@ -5,7 +5,7 @@ TOP_WORK ?= $(FLOW_ROOT)/build/eqm_top
 TOP_RTL ?= $(FLOW_ROOT)/rtl/common/eqm_pkg.sv $(FLOW_ROOT)/rtl/common/eqm_sync.sv \
            $(sort $(wildcard $(FLOW_ROOT)/rtl/top/*.sv)) $(sort $(wildcard $(FLOW_ROOT)/rtl/link/*.sv)) \
            $(sort $(wildcard $(FLOW_ROOT)/rtl/macros/*.v))
-TOP_CPUS ?= 0-3
+TOP_CPUS ?= 0-7
 TOP_RESULTS = $(TOP_WORK)/results/asap7/eqm_top/base
 TOP_LOGS = $(TOP_WORK)/logs/asap7/eqm_top/base
 TOP_STAMPS = $(TOP_WORK)/stamps
@@ -25,12 +25,12 @@ TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 # this one runs with -j.
 TOP_ORFS = env TMPDIR=/tmp TERM=dumb taskset -c $(TOP_CPUS) \
   $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) NUM_CORES=4 \
+  DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) NUM_CORES=8 \
   TOP_RTL="$(TOP_RTL)" TOP_LINK_LEF=$(TOP_LINK_LEF) DONT_USE_CELLS="$(TOP_DONT_USE)" \
   TOP_LINK_SLOW_LIB="$(TOP_LINK_SLOW_LIB)" TOP_LINK_FAST_LIB="$(TOP_LINK_FAST_LIB)" \
   TOP_LINK_GDS="$(TOP_LINK_GDS)"
 TOP_OPENROAD = env TMPDIR=/tmp FLOW_HOME=$(FLOW_HOME) RESULTS_DIR=$(TOP_RESULTS) IR_DIR=$(TOP_FLOORPLAN) TOP_FLOW=$(TOP_SCRIPTS) \
-  taskset -c $(TOP_CPUS) openroad -no_init -threads 4 -exit
+  taskset -c $(TOP_CPUS) openroad -no_init -threads 8 -exit
 
 # Inputs of each stage, by content
 TOP_SDC_FILES = $(addprefix $(TOP_SCRIPTS)/,func.sdc interface.sdc crossings.sdc)
@@ -40,7 +40,7 @@ TOP_FLOORPLAN_INPUTS = $(TOP_STAMPS)/synth.hash $(TOP_LINK_LEF) $(TOP_SCRIPTS)/f
 TOP_PLACE_INPUTS = $(TOP_STAMPS)/floorplan.hash $(TOP_LINK_SLOW_LIB) $(TOP_LINK_FAST_LIB) \
   $(TOP_COMMON)/padding.tcl $(TOP_COMMON)/place_repair.tcl \
   $(addprefix $(TOP_SCRIPTS)/,place_groups.tcl place_seeds.tcl scan_chains.tcl place_report.tcl)
-TOP_CTS_INPUTS = $(TOP_STAMPS)/place.hash $(addprefix $(TOP_SCRIPTS)/,cts_setup.tcl post_cts.tcl stage_report.tcl)
+TOP_CTS_INPUTS = $(TOP_STAMPS)/place.hash $(addprefix $(TOP_SCRIPTS)/,cts_setup.tcl post_cts.tcl trunk.tcl stage_report.tcl)
 TOP_GLOBAL_ROUTE_INPUTS = $(TOP_STAMPS)/cts.hash \
   $(addprefix $(TOP_SCRIPTS)/,route_rules.tcl clock_layers.tcl post_global_route.tcl)
 TOP_ROUTE_INPUTS = $(TOP_STAMPS)/global_route.hash
@@ -57,7 +57,7 @@ top_section = awk -v want='$(1)' 'BEGIN {section = "early"} /^\# ($(TOP_SECTIONS
 # that make redoes the stage on content and never on dates alone.
 define top_hash
 	@mkdir -p $(TOP_STAMPS)
-	@{ sha256sum $(2); $(if $(3),$(call top_section,$(3)) | sha256sum;) echo "$(TOP_RTL) $(TOP_DONT_USE)"; } | sha256sum | cut -d' ' -f1 > $(1).new
+	@{ sha256sum $(2) | cut -d' ' -f1; $(if $(3),$(call top_section,$(3)) | sha256sum;) echo "$(subst $(FLOW_ROOT)/,,$(TOP_RTL)) $(TOP_DONT_USE)"; } | sha256sum | cut -d' ' -f1 > $(1).new
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "top: $(notdir $(basename $(1))) inputs changed"; fi
 endef
 

@@ -1,0 +1,484 @@
+# Partition clock trunk of the top
+#
+# The eight partitions' clock pins sit on the spine edges, four on each side,
+# at the same x in each north and south pair. The trunk is an H: a buffer at
+# the clk_core port on the north edge, a buffer in the spine below it, one
+# branch buffer west and one east, and a buffer midway between each pair of
+# columns that drives its four pins. Every pin then sees the same levels and
+# about the same wire. Delay buffers behind the port buffer, or at the root
+# of the top's own tree, then bring the partitions' registers to the middle
+# of the top registers' latencies. The partition's own insertion delay comes
+# from the min and max clock tree paths of its slow Liberty view.
+
+set ::top_trunk_buffer BUFx16f_ASAP7_75t_L
+set ::top_delay_buffer BUFx4f_ASAP7_75t_L
+
+proc top_um {value} {
+    return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc top_clock_net {name} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    if {$net eq "NULL"} { error "trunk: cannot create net $name" }
+    $net setSigType CLOCK
+    return $net
+}
+
+# Place a buffer from net_in to net_out at x, y (um)
+proc top_trunk_buffer {name net_in net_out x y {master_name ""}} {
+    if {$master_name eq ""} { set master_name $::top_trunk_buffer }
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} { error "trunk: no master $master_name" }
+    set inst [odb::dbInst_create $block $master $name]
+    if {$inst eq "NULL"} { error "trunk: cannot create $name" }
+    $inst setLocation [top_um [expr {$x - [$master getWidth] / 2.0 / [$block getDbUnitsPerMicron]}]] [top_um $y]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net_in
+    [$inst findITerm Y] connect $net_out
+    return $inst
+}
+
+proc top_pin_centre {iterm} {
+    set box [$iterm getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+}
+
+# Min and max clock tree path of the partition, rising, from its slow view
+proc top_link_tree_paths {} {
+    set path [lsearch -inline -glob $::env(SLOW_LIB_FILES) *eqm_link*.lib]
+    if {$path eq "" || ![file readable $path]} { error "trunk: no slow view of the partition" }
+    set stream [open $path]
+    set text [read $stream]
+    close $stream
+    set values {}
+    foreach kind {min max} {
+        set pattern "timing_type : ${kind}_clock_tree_path;"
+        append pattern {\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}
+        if {![regexp $pattern $text -> value]} {
+            error "trunk: no ${kind}_clock_tree_path in $path"
+        }
+        lappend values $value
+    }
+    return $values
+}
+
+proc top_build_trunk {} {
+    set block [ord::get_db_block]
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
+    set parked [$block findNet clk_trunk_parked]
+    if {$parked eq "NULL"} { error "trunk: the partition clock pins were not parked" }
+    set port_net [[$block findBTerm clk_core] getNet]
+    set port_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+    set port_x [expr {[$port_box xCenter] / $dbu}]
+    set port_y [expr {[$port_box yCenter] / $dbu}]
+
+    # Take out the builder's tree between the port and the region roots
+    set doomed {}
+    set roots {}
+    set queue [list $port_net]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[string match clk_region_* [$inst getName]]} {
+                lappend roots $iterm
+            } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+                lappend doomed $inst
+                lappend queue [[$inst findITerm Y] getNet]
+            } else {
+                error "trunk: [$inst getName] sits between the port and the region roots"
+            }
+        }
+    }
+    if {[llength $roots] != [llength $::top_regions]} {
+        error "trunk: found [llength $roots] region roots, expected [llength $::top_regions]"
+    }
+    foreach iterm $roots { $iterm disconnect }
+    foreach inst $doomed {
+        set net [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL" && ![llength [$net getITerms]]} { odb::dbNet_destroy $net }
+    }
+    puts "trunk: [llength $doomed] buffers of the builder's root tree removed"
+
+    # Partition pins, west and east of the port
+    set west {}
+    set east {}
+    set ys {}
+    foreach iterm [$parked getITerms] {
+        lassign [top_pin_centre $iterm] x y
+        lappend ys $y
+        if {$x < $port_x} { lappend west [list $iterm $x $y] } else { lappend east [list $iterm $x $y] }
+    }
+    if {[llength $west] != 4 || [llength $east] != 4} {
+        error "trunk: expected four partition pins on each side of the port, found [llength $west] and [llength $east]"
+    }
+    set mid_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+
+    # Port and spine buffers
+    set net_a [top_clock_net clk_trunk_a]
+    set net_b [top_clock_net clk_trunk_b]
+    top_trunk_buffer clk_trunk_port $port_net $net_a $port_x [expr {$port_y - 6.0}]
+    top_trunk_buffer clk_trunk_spine $net_a $net_b $port_x $mid_y
+
+    # One branch each side, with one buffer for the partitions and one for
+    # each band of region roots
+    foreach side {west east} offset {-2.0 2.0} {
+        set pins [set $side]
+        set xs [lmap pin $pins {lindex $pin 1}]
+        set centre_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+        set net_branch [top_clock_net clk_trunk_${side}]
+        top_trunk_buffer clk_trunk_${side} $net_b $net_branch [expr {$port_x + $offset}] $mid_y
+
+        set net_leaf [top_clock_net clk_trunk_${side}_pins]
+        top_trunk_buffer clk_trunk_${side}_pins $net_branch $net_leaf $centre_x $mid_y
+        foreach pin $pins {
+            set iterm [lindex $pin 0]
+            $iterm disconnect
+            $iterm connect $net_leaf
+        }
+
+        set bands [dict create]
+        foreach iterm $roots {
+            set region [string range [[$iterm getInst] getName] 11 end]
+            lassign [top_pin_centre $iterm] x y
+            if {($x < $port_x) != ($side eq "west")} continue
+            regexp {^[a-z]+} $region band
+            dict lappend bands $band $iterm
+        }
+        set shift 1.0
+        dict for {band iterms} $bands {
+            set net_band [top_clock_net clk_trunk_${side}_${band}]
+            top_trunk_buffer clk_trunk_${side}_${band} $net_branch $net_band $centre_x [expr {$mid_y + $shift}]
+            set shift [expr {$shift + 1.0}]
+            foreach iterm $iterms { $iterm connect $net_band }
+            puts [format "trunk: %s %s branch drives %d region roots from x %.1f um" $side $band [llength $iterms] $centre_x]
+        }
+        puts [format "trunk: %s branch drives %d partition pins from x %.1f um" $side [llength $pins] $centre_x]
+    }
+    odb::dbNet_destroy $parked
+    global_connect
+    estimate_parasitics -placement
+}
+
+# Late rising arrivals at the slow corner (the worst of the session's corners)
+proc top_late {pin} {
+    set value [get_property $pin arrival_max_rise]
+    if {$value eq "" || $value eq "INF" || $value eq "-INF"} {
+        error "trunk: no arrival at [get_full_name $pin]"
+    }
+    return $value
+}
+
+proc top_sink_latencies {} {
+    set values {}
+    foreach pin [all_registers -clock clk_core -clock_pins] {
+        set ref [get_property [get_cells -of_objects $pin] ref_name]
+        if {$ref eq "eqm_link" || [string match ICG* $ref]} continue
+        lappend values [top_late $pin]
+    }
+    if {![llength $values]} { error "trunk: no top register on clk_core" }
+    return [lsort -real $values]
+}
+
+proc top_partition_latencies {} {
+    set values {}
+    foreach pin [get_pins */clk_core] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] ne "eqm_link"} continue
+        lappend values [top_late $pin]
+    }
+    if {[llength $values] != 8} { error "trunk: found [llength $values] partition clock pins" }
+    return [lsort -real $values]
+}
+
+proc top_mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Latency of the top registers and the partitions' registers, late at slow
+proc top_report_latency {stage} {
+    lassign [top_link_tree_paths] tree_min tree_max
+    set top [top_sink_latencies]
+    set pins [top_partition_latencies]
+    set derate 1.05
+    set link_low [expr {[lindex $pins 0] + $derate * $tree_min}]
+    set link_high [expr {[lindex $pins end] + $derate * $tree_max}]
+    set low [tcl::mathfunc::min [lindex $top 0] $link_low]
+    set high [tcl::mathfunc::max [lindex $top end] $link_high]
+    puts [format "trunk %s: top registers %.1f to %.1f ps (mean %.1f, %d sinks); partition pins %.1f to %.1f ps; partition registers %.1f to %.1f ps; spread %.1f ps, largest %.1f ps (late, slow)" \
+        $stage [lindex $top 0] [lindex $top end] [top_mean $top] [llength $top] [lindex $pins 0] [lindex $pins end] \
+        $link_low $link_high [expr {$high - $low}] $high]
+}
+
+# Offset of the partitions' registers from the top's: the middle of the
+# partitions' range against the middle of the top registers' range
+proc top_trunk_offset {} {
+    lassign [top_link_tree_paths] tree_min tree_max
+    set top [top_sink_latencies]
+    set pins [top_partition_latencies]
+    set top_mid [expr {([lindex $top 0] + [lindex $top end]) / 2.0}]
+    set link_mid [expr {([lindex $pins 0] + [lindex $pins end]) / 2.0 + 1.05 * ($tree_min + $tree_max) / 2.0}]
+    return [expr {$top_mid - $link_mid}]
+}
+
+# Add delay buffers to the side that arrives early until the middles meet
+# within half a buffer's delay
+proc top_match_trunk {} {
+    set block [ord::get_db_block]
+    set step 15.0
+    set added_trunk 0
+    for {set round 0} {$round < 40} {incr round} {
+        set offset [top_trunk_offset]
+        puts [format "trunk: round %d, partition registers %.1f ps %s the top's" $round [expr {abs($offset)}] \
+            [expr {$offset > 0 ? "ahead of" : "behind"}]]
+        if {abs($offset) <= $step / 2.0} break
+        if {$offset < 0} {
+            puts "trunk: the top's registers are early; the region roots carry that padding"
+            break
+        }
+        set dbu [expr {double([$block getDbUnitsPerMicron])}]
+        foreach side {west east} {
+            set buffer [$block findInst clk_trunk_${side}_pins]
+            lassign [$buffer getLocation] bx by
+            insert_buffer -net [[[$buffer findITerm A] getNet] getName] -buffer_cell $::top_delay_buffer \
+                -load_pins [list [get_pins clk_trunk_${side}_pins/A]] \
+                -location [list [expr {$bx / $dbu}] [expr {$by / $dbu - 1.0 - $added_trunk}]] \
+                -buffer_name clk_trunk_delay -net_name clk_trunk_delay
+        }
+        incr added_trunk
+        foreach net [$block getNets] {
+            if {[string match clk_trunk_delay* [$net getName]]} { $net setSigType CLOCK }
+        }
+        global_connect
+        estimate_parasitics -placement
+    }
+    puts "trunk: $added_trunk delay buffers on each side of the partition trunk"
+}
+
+# Regions of the top's own tree
+proc top_split_regions {} {
+    set block [ord::get_db_block]
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
+    set die [$block getDieArea]
+    set die_h [expr {[$die yMax] / $dbu}]
+    set columns {}
+    set north_low $die_h
+    set south_high 0.0
+    set west_high [expr {[$die xMax] / $dbu}]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lappend columns [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set north_low [tcl::mathfunc::min $north_low [expr {[$box yMax] / $dbu}]]
+        set south_high [tcl::mathfunc::max $south_high [expr {[$box yMin] / $dbu}]]
+        set west_high [tcl::mathfunc::min $west_high [expr {[$box xMin] / $dbu}]]
+    }
+    set columns [lsort -real -unique $columns]
+    if {[llength $columns] != 4} { error "trunk: expected four partition columns, found [llength $columns]" }
+    set partition_top 0.0
+    set partition_bottom $die_h
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set partition_top [tcl::mathfunc::max $partition_top [expr {[$box yMax] / $dbu}]]
+        set partition_bottom [tcl::mathfunc::min $partition_bottom [expr {[$box yMin] / $dbu}]]
+    }
+    set spine_y [expr {($south_high + $north_low) / 2.0}]
+
+    # Region centres
+    set centres [dict create west [list [expr {$west_high / 2.0}] $spine_y]]
+    foreach x $columns index {0 1 2 3} {
+        dict set centres spine$index [list $x $spine_y]
+        dict set centres north$index [list $x [expr {($partition_top + $die_h) / 2.0}]]
+        dict set centres south$index [list $x [expr {$partition_bottom / 2.0}]]
+    }
+
+    # Region of each sink on clk_core
+    set port_net [[$block findBTerm clk_core] getNet]
+    set sinks [dict create]
+    foreach iterm [$port_net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        if {$y > $partition_top} {
+            set band north
+        } elseif {$y < $partition_bottom} {
+            set band south
+        } elseif {$x < $west_high} {
+            set band west
+        } else {
+            set band spine
+        }
+        if {$band eq "west"} {
+            set region west
+        } else {
+            set best 0
+            foreach column $columns index {0 1 2 3} {
+                if {abs($x - $column) < abs($x - [lindex $columns $best])} { set best $index }
+            }
+            set region $band$best
+        }
+        dict lappend sinks $region $iterm
+    }
+
+    # Root buffer of each region
+    foreach region [lsort [dict keys $sinks]] {
+        lassign [dict get $centres $region] x y
+        set net [top_clock_net clk_region_$region]
+        top_trunk_buffer clk_region_$region $port_net $net $x $y
+        foreach iterm [dict get $sinks $region] {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        puts [format "Clock tree: region %s, %d sinks under a root at (%.1f, %.1f)" $region [llength [dict get $sinks $region]] $x $y]
+    }
+    set ::top_regions [lsort [dict keys $sinks]]
+}
+
+# Late arrival at the slow corner of the registers under a clock net
+proc top_net_sinks {net} {
+    set values {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set current [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {$current eq "NULL"} continue
+        foreach iterm [$current getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock]} continue
+            set name [$master getName]
+            if {[string match BUF* $name]} {
+                lappend queue [[$inst findITerm Y] getNet]
+                continue
+            }
+            if {[string match ICG* $name]} {
+                lappend queue [[$inst findITerm GCLK] getNet]
+                continue
+            }
+            if {[[$iterm getMTerm] getName] eq "CLK"} {
+                lappend values [top_late [get_pins [$inst getName]/CLK]]
+            }
+        }
+    }
+    return $values
+}
+
+# Pad the early regions until their middles meet the latest one, or the
+# partitions' registers if those are later
+proc top_region_middles {} {
+    set block [ord::get_db_block]
+    set middles [dict create]
+    foreach region $::top_regions {
+        set values [lsort -real [top_net_sinks [$block findNet clk_region_$region]]]
+        if {![llength $values]} { error "trunk: region $region has no registers" }
+        dict set middles $region [expr {([lindex $values 0] + [lindex $values end]) / 2.0}]
+        dict set ::top_region_ranges $region [list [lindex $values 0] [lindex $values end] [llength $values]]
+    }
+    return $middles
+}
+
+proc top_match_regions {} {
+    set block [ord::get_db_block]
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
+    set step 20.0
+    set added 0
+    set middles [top_region_middles]
+    dict for {region range} $::top_region_ranges {
+        puts [format "trunk: region %s, %d registers, %.1f to %.1f ps" $region [lindex $range 2] [lindex $range 0] [lindex $range 1]]
+    }
+    set target [tcl::mathfunc::max {*}[dict values $middles]]
+    lassign [top_link_tree_paths] tree_min tree_max
+    set pins [top_partition_latencies]
+    set link_mid [expr {([lindex $pins 0] + [lindex $pins end]) / 2.0 + 1.05 * ($tree_min + $tree_max) / 2.0}]
+    set target [tcl::mathfunc::max $target $link_mid]
+    puts [format "trunk: regions padded towards %.1f ps" $target]
+    for {set round 0} {$round < 10} {incr round} {
+        set changed 0
+        dict for {region middle} $middles {
+            set count [expr {int(floor(($target - $middle) / $step))}]
+            if {$count < 1} continue
+            set buffer [$block findInst clk_region_$region]
+            lassign [$buffer getLocation] x y
+            for {set index 0} {$index < $count} {incr index} {
+                insert_buffer -net [[[$buffer findITerm A] getNet] getName] -buffer_cell $::top_delay_buffer \
+                    -load_pins [list [get_pins [$buffer getName]/A]] \
+                    -location [list [expr {$x / $dbu}] [expr {$y / $dbu + 1.0 + $index}]] \
+                    -buffer_name clk_region_delay -net_name clk_region_delay
+                incr added
+            }
+            set changed 1
+        }
+        if {!$changed} break
+        foreach net [$block getNets] {
+            if {[string match clk_region_delay* [$net getName]]} { $net setSigType CLOCK }
+        }
+        global_connect
+        estimate_parasitics -placement
+        set middles [top_region_middles]
+    }
+    puts "trunk: $added delay buffers at the region roots"
+}
+
+# Split the top's clock gates into clones of at most 16 registers each
+proc top_split_clock_gates {limit} {
+    set block [ord::get_db_block]
+    set split 0
+    set clones 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![string match ICG* [$master getName]]} continue
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net eq "NULL"} continue
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set box [[$iterm getInst] getBBox]
+            lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+        set count [expr {([llength $sinks] + $limit - 1) / $limit}]
+        if {$count < 1} continue
+
+        # Cut the sinks into runs along the longer side of their box
+        set xs [lmap sink $sinks {lindex $sink 1}]
+        set ys [lmap sink $sinks {lindex $sink 2}]
+        set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+        set sinks [lsort -integer -index $axis $sinks]
+        set size [expr {([llength $sinks] + $count - 1) / $count}]
+        for {set group 0} {$group < $count} {incr group} {
+            set members [lrange $sinks [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+            if {![llength $members]} continue
+            set x [expr {[tcl::mathop::+ {*}[lmap sink $members {lindex $sink 1}]] / [llength $members]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap sink $members {lindex $sink 2}]] / [llength $members]}]
+            if {$group == 0} {
+                $inst setLocation $x $y
+                continue
+            }
+            set clone [odb::dbInst_create $block $master [$inst getName]_clone$group]
+            foreach pin {CLK ENA SE} {
+                set source [[$inst findITerm $pin] getNet]
+                if {$source ne "NULL"} { [$clone findITerm $pin] connect $source }
+            }
+            set gated [top_clock_net [$inst getName]_clone$group]
+            [$clone findITerm GCLK] connect $gated
+            foreach sink $members {
+                set iterm [lindex $sink 0]
+                $iterm disconnect
+                $iterm connect $gated
+            }
+            $clone setLocation $x $y
+            $clone setPlacementStatus PLACED
+            incr clones
+        }
+        if {$count > 1} { incr split }
+    }
+    global_connect
+    detailed_placement
+    puts "Clock tree: $split clock gates split into $clones more clones of at most $limit registers"
+}
