@@ -83,12 +83,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
-# Repair after the tree is off in this pass. Setup repair stalled on clock
-# gate enables that no resizing mends (450 passes in 20 minutes moved the
-# total by 1%), and hold repair inserted 3,400 buffers in 25 minutes with its
-# worst endpoint unchanged.
-export TOP_CTS_REPAIR = 0
-export TOP_CTS_SETUP_ITERATIONS = 0
+# Setup repair after the tree is bounded, because it dwells on the worst
+# clock gate enable, which resizing alone cannot mend.
+export TOP_CTS_REPAIR = 1
+export TOP_CTS_SETUP_ITERATIONS = 300
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_rules.tcl

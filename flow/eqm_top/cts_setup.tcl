@@ -32,34 +32,6 @@ if {[llength $::top_partition_pins] != 8} {
 }
 puts "Clock tree: [llength $::top_partition_pins] partition clock pins parked off clk_core"
 
-# Move each clock gate to the middle of the registers that it clocks
-# The placer puts a gate beside the logic of its enable. Gate _62754_ stood
-# 200 um west of its 27 registers, and the builder delayed the whole region
-# to match that one gated branch. The enable has the cycle to travel; the
-# gated clock does not.
-set dbu [expr {double([$block getDbUnitsPerMicron])}]
-set moved 0
-foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
-    set net [[$inst findITerm GCLK] getNet]
-    if {$net eq "NULL"} continue
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set box [[$iterm getInst] getBBox]
-        lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0}]
-        lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0}]
-    }
-    if {![llength $xs]} continue
-    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    $inst setLocation [expr {round($x)}] [expr {round($y)}]
-    incr moved
-}
-detailed_placement
-puts "Clock tree: $moved clock gates moved to their registers"
-
 # Split the top's sinks into regions with a root buffer each
 # The top's registers sit in four bands (the spine, the strips along the north
 # and south edges, and the west column). Built as one tree, the builder's

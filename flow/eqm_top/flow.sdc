@@ -13,3 +13,15 @@ if {[info exists ::env(TOP_FLOW)]} {
 # so its setup to the scan flops is not a one-cycle path. Without this the
 # repair buffers its 7,000 loads against 660 ps. Hold stays checked.
 set_false_path -setup -from [get_ports scan_en]
+
+# Clock gates before the tree
+# A split clock gate drives its registers through a buffer level at most, so
+# its clock pin leads them by about 80 ps on the built tree. Placement and its
+# repair see the gates that early; the tree's own arrivals replace this once
+# it is built.
+if {![info exists ::clock_tree_built]} {
+    set gate_clocks [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*" *] -filter "direction == input && name == CLK"]
+    if {[llength $gate_clocks]} {
+        set_clock_latency -80 $gate_clocks
+    }
+}

@@ -81,4 +81,13 @@ global_placement -routability_driven -density [place_density_with_lb_addon] \
 foreach inst $held { $inst setPlacementStatus PLACED }
 puts "place_seeds: [llength $held] cells held while the rest was placed again"
 
+# Split the clock gates beside their registers
+# A gate that clocks 71 registers took three buffer levels below it, so its
+# clock pin came 150 to 250 ps ahead of the registers, and the builder
+# delayed whole regions to match the deepest gate (run 2026-12-25-top-route).
+# Clones of at most 16 registers sit in their registers' cluster, and the
+# repair after placement sees their enables.
+source $::env(TOP_FLOW)/trunk.tcl
+top_split_clock_gates 16 0
+
 source $::env(TOP_FLOW)/scan_chains.tcl

@@ -1,10 +1,14 @@
-# Top clock tree completion: partition trunk, latency match, repair
+# Top clock tree completion
 
 source $::env(TOP_FLOW)/stage_report.tcl
 source $::env(TOP_FLOW)/trunk.tcl
 
 # A snapshot of the tree as the builder left it, for work on the steps below
 write_db $::env(RESULTS_DIR)/4_1_tree.odb
+
+# Drop the clock gates' latency of placement, now that the tree is built
+set gate_clocks [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*" *] -filter "direction == input && name == CLK"]
+if {[llength $gate_clocks]} { unset_clock_latency $gate_clocks }
 
 # Drive the region roots and the partitions from a trunk of their own
 set_propagated_clock [get_clocks clk_core]
@@ -30,10 +34,10 @@ top_stage_summary "clock tree before repair"
 report_clock_skew -setup -scenes slow -digits 1
 report_clock_skew -hold -scenes fast -digits 1
 
-# Repair setup and hold against the built tree, unless this pass leaves it out
-# Setup repair is bounded: it stalls on the clock gate enables that the
-# gnt ready inputs drive (-429 ps, run 2026-12-25-top-route), which no
-# resizing mends, and 450 passes in 20 minutes moved the total by 1%.
+# Repair setup, then hold
+# Setup repair is bounded, because it dwells on the worst clock gate enable
+# (runs 2026-12-25-top-route and 2026-12-25-top-split-gates), which resizing
+# alone cannot mend.
 if {$::env(TOP_CTS_REPAIR)} {
     if {$::env(TOP_CTS_SETUP_ITERATIONS) > 0} {
         repair_timing_helper -setup -max_iterations $::env(TOP_CTS_SETUP_ITERATIONS)

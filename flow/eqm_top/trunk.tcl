@@ -1,14 +1,4 @@
-# Partition clock trunk of the top
-#
-# The eight partitions' clock pins sit on the spine edges, four on each side,
-# at the same x in each north and south pair. The trunk is an H: a buffer at
-# the clk_core port on the north edge, a buffer in the spine below it, one
-# branch buffer west and one east, and a buffer midway between each pair of
-# columns that drives its four pins. Every pin then sees the same levels and
-# about the same wire. Delay buffers behind the port buffer, or at the root
-# of the top's own tree, then bring the partitions' registers to the middle
-# of the top registers' latencies. The partition's own insertion delay comes
-# from the min and max clock tree paths of its slow Liberty view.
+# Top clock trunk and regions
 
 set ::top_trunk_buffer BUFx16f_ASAP7_75t_L
 set ::top_delay_buffer BUFx4f_ASAP7_75t_L
@@ -64,6 +54,11 @@ proc top_link_tree_paths {} {
     return $values
 }
 
+# Build an H from the clk_core port: a buffer at the port, one in the spine
+# below it, a branch buffer each side, and beside each branch point a buffer
+# for its four partition pins and one for each band of region roots. The
+# partition pins lie at the same x in each north and south pair, so every
+# pin sees the same levels and about the same wire.
 proc top_build_trunk {} {
     set block [ord::get_db_block]
     set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -427,7 +422,7 @@ proc top_match_regions {} {
 }
 
 # Split the top's clock gates into clones of at most 16 registers each
-proc top_split_clock_gates {limit} {
+proc top_split_clock_gates {limit {legalize 1}} {
     set block [ord::get_db_block]
     set split 0
     set clones 0
@@ -479,6 +474,6 @@ proc top_split_clock_gates {limit} {
         if {$count > 1} { incr split }
     }
     global_connect
-    detailed_placement
+    if {$legalize} { detailed_placement }
     puts "Clock tree: $split clock gates split into $clones more clones of at most $limit registers"
 }
