@@ -19,3 +19,8 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,no
 2026-12-25-top-timing,2026-12-25,d2a6ffd,eqm_top,detailed placement,-0.033,-0.171,,,,,,partition Liberty; repair on worst tenth in 466 s; -0.448 before repair; own_module placed by its loads; release group 260 of 6808 cells outside its box
 2026-12-25-top-timing,2026-12-25,d2a6ffd,eqm_top,clock tree,-0.254,-120.927,-0.181,,,133011,,no repair; partition trunk from the port; tree without insertion delay; partition pins 235-366 ps; top registers 414-839 ps; stock tree on the same placement -0.464
 2026-12-25-link-clock-rules,2026-12-25,5608fc8,eqm_link,detailed route,0.018,0.000,0.005,0,0,8472,24775,leaves behind macros get own buffers at the tree (19 added; 5 resized); trunk nets rerouted alone on M5-M6; clock pin slew 47.0 ps at TT; clock-layer rule 596; IR 0.996%; signoff PASS with --record
+2026-12-25-top-route,2026-12-25,e17fee6,eqm_top,detailed placement,-0.035,-0.180,,,,,,partition views of run 2026-12-25-link-closure; repair on the worst tenth
+2026-12-25-top-route,2026-12-25,e17fee6,eqm_top,clock tree,-0.428,-94.197,-0.084,,,133048,,13 regions under one trunk with the partition pins; spread 87.8 ps; largest 658.3 ps late at SS; no repair
+2026-12-25-top-route,2026-12-25,e17fee6,eqm_top,global route,,,,0,,,,0 overflow; 8353 trunk guides below M5; detailed route 56404 then 23715 21748 11515 markers after passes 0 to 3
+2026-12-25-top-split-gates,2026-12-25,7ff811c,eqm_top,detailed placement,-0.013,-0.050,,,,,,123 clock gates split into 333 of at most 16 registers; gate clocks -80 ps until the tree
+2026-12-25-top-split-gates,2026-12-25,7ff811c,eqm_top,clock tree,-0.123,-56.897,-0.084,,,,,before repair -0.145 and -128.641; setup repair stopped at pass 314; spread 96.0 ps; largest 677.7 ps; not routed

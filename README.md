@@ -12,20 +12,21 @@ the release counts and the AHB-Lite register block.
 
 ![eqm_link routed](runs/eqm_link_route.png)
 
-The picture is the routed partition (run 2026-12-25-link-closure), M2 to M6:
+The picture is the routed partition (run 2026-12-25-link-clock-rules), M2 to M6:
 the descriptor and link RAM row on the link edge at the top, the queue-state
 and credit RAMs on the spine edge, and the M5 straps over the RAMs.
 
 **Status: not signed off.** The RTL is frozen at commit dd676d2. The
-partition routes clean, meets setup and hold, and passes 23 checks of
-`signoff run`; its clock pin slew at TT and the record stay open in
-`signoff/pending`. The top is floorplanned, placed and clock-tree built on
-the partition's views, with timing not yet repaired. Its global route
-stopped at pin access on partition pins that touched M5 strap ends, which
-the latest partition run removed, and it has not yet been routed, streamed
-out or run through `signoff run`. The block as a whole has therefore not been
-through sign-off. The figures below come from commit 5ea8f20 and the runs
-named beside them (records in `runs/`).
+partition `eqm_link` is signed off: `signoff run` passes all 28 of its
+checks, and the run is recorded (run 2026-12-25-link-clock-rules, flow at
+commit 5608fc8). The project's clock-layer rule is still broken in it. The
+top is placed and its clock tree is built and balanced against the
+partitions (spread 88 ps, but 658 ps of insertion against 600), and it
+routes globally with no overflow. Its detailed route was still running when
+this commit was made, so the top has not been streamed out or run through
+`signoff run`, and the block as a whole is not signed off. The figures below
+come from the runs named beside them (records in `runs/`), made with the
+flow at commit e17fee6 for the top.
 
 ## Targets and results
 
@@ -45,27 +46,29 @@ named beside them (records in `runs/`).
 | coverage, lines and branches | 90% | partition 98.97%, 98.85%; top 99.44%, 99.52% | 2026-12-25-mutants |
 | `eqm_link` outline | at most 15,720 um2 | 143.586 x 109.35 um, 15,701 um2 | 2026-12-25-link-route |
 | `eqm_link` starting utilization | 53% | 53.17% | `make cells-and-area` on 2026-12-25-link-route |
-| `eqm_link` setup at SS with 5% OCV, routed | slack 0 | +19.3 ps | 2026-12-25-link-closure |
-| `eqm_link` hold at FF, routed | slack 0 | +2.9 ps (1,264 hold buffers) | 2026-12-25-link-closure |
-| `eqm_link` static IR drop (signoff ir) | 1.0% per rail (partition share of 3%) | 0.52% | 2026-12-25-link-closure |
-| `eqm_link` clock pin slew at TT (signoff clocks) | 60 ps | 87.8 ps on 21 of 3,750 pins | 2026-12-25-link-closure |
-| `eqm_link` routing and LVS | clean | clean: 0 router markers, opens or shorts | 2026-12-25-link-closure |
-| `clk_core` skew, `eqm_link` alone (signoff) | 100 ps through the hierarchy | 64 ps | 2026-12-25-link-closure |
+| `eqm_link` setup at SS with 5% OCV, routed (signoff) | slack 0 | +17.5 ps | 2026-12-25-link-clock-rules |
+| `eqm_link` hold at FF, routed (signoff) | slack 0 | +5.0 ps (1,241 hold cells) | 2026-12-25-link-clock-rules |
+| `eqm_link` static IR drop (signoff ir) | 1.0% per rail (partition share of 3%) | VDD 0.974%, VSS 0.996% | 2026-12-25-link-clock-rules |
+| `eqm_link` clock pin slew at TT (signoff clocks) | 60 ps | 47.0 ps, 0 of 3,750 pins over | 2026-12-25-link-clock-rules |
+| `eqm_link` routing and LVS | clean | clean: 0 router markers, opens or shorts | 2026-12-25-link-clock-rules |
+| `clk_core` skew, `eqm_link` alone (signoff) | 100 ps through the hierarchy | 64 ps (clock tree paths of its slow view 202.7 to 284.5 ps) | 2026-12-25-link-closure, 2026-12-25-link-clock-rules |
 | `clk_core` insertion delay, `eqm_link` alone | 600 ps through the hierarchy | at most 332 ps at SS | 2026-12-25-link-route |
-| `clk_core` skew and insertion through the hierarchy (`make clock-tree`) | 100 ps, 600 ps | not run: the top has no clock tree | |
+| `clk_core` skew and insertion through the hierarchy, flow estimate at the top's clock tree (late arrivals, SS, placement parasitics) | 100 ps, 600 ps | spread 87.8 ps, largest 658.3 ps | 2026-12-25-top-route |
+| `clk_core` skew and insertion through the hierarchy (`make clock-tree`) | 100 ps, 600 ps | not run: the top's detailed route had not ended at this commit | |
 | flat timing, both levels (`make flat-timing`) | slack 0 at SS and FF, both modes | not run: the top is not routed | |
 | SLVT share | at most 35% of cells | 7.3% of the partition's cells | `make cells-and-area` on 2026-12-25-link-closure |
-| manufacturability, clock layers | 0 | 707 segments below M5 in the partition, 660 of them on trunk nets that feed clock gates | 2026-12-25-link-closure |
+| manufacturability, clock layers | 0 | 596 in the partition: 576 trunk segments below M5 (via stacks at trunk pins, 364 under 0.5 um) and 20 leaf shapes above M4 | 2026-12-25-link-clock-rules |
 | manufacturability, padding | 0 | 0 in the partition | 2026-12-25-link-closure |
 | manufacturability, reserved M7 tracks | 0 | 0 in the partition (no M7); the top is not routed | 2026-12-25-link-closure |
 | four-state reset (`make four-state`) | no unknown control output | 0 at both levels | `make four-state` at f6d70ea |
 | scan shift through every chain (`make scan-shift`) | every chain | partition: all four chains (937 and 938 flops) shift through; top not routed | `make scan-shift` on 2026-12-25-link-closure |
 | channels between partitions | at most 12 um | 10.2 um (floorplan from the partition's abstract) | 2026-12-25-top-ir-partition |
 | top setup after placement repair | slack 0 | -32.65 ps (TNS -171 ps) | 2026-12-25-top-timing |
-| top setup and hold after the clock tree, no repair | slack 0 | -253.7 ps, hold -181.2 ps; top registers 414 to 839 ps against partition pins 235 to 366 ps | 2026-12-25-top-timing |
+| top setup and hold after the clock tree, no repair | slack 0 | -428.3 ps (1,687 endpoints), hold -83.6 ps | 2026-12-25-top-route |
+| top global route | no overflow | 0 overflow, 13.2% of resources | 2026-12-25-top-route |
 | top static IR drop at the floorplan, partition abstract and 58.9 mW per partition (estimate) | 2.0% per rail (top share of 3%) | VDD 1.27%, VSS 1.23% | 2026-12-25-top-ir-partition |
-| `signoff run` of `eqm_link` | SIGNOFF PASS | SIGNOFF FAIL: 23 pass; clocks and record open, and four rows of `signoff/pending` that this run cleared | 2026-12-25-link-closure |
-| `signoff run` of `eqm_top` | SIGNOFF PASS | not run: no routed top | |
+| `signoff run` of `eqm_link` | SIGNOFF PASS | SIGNOFF PASS, 28 checks, recorded in `runs/signoff.csv` | 2026-12-25-link-clock-rules |
+| `signoff run` of `eqm_top` | SIGNOFF PASS | not run: the top's detailed route had not ended at this commit | 2026-12-25-top-route |
 
 ## Test command
 
@@ -88,12 +91,14 @@ views`: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC), runs
 `signoff run` on each level and the project's own checks (`make flat-timing
 clock-tree scan-shift cells-and-area manufacturability four-state`, see
 `doc/signoff_scripts.rst`), and ends with one verdict line for each. It takes
-hours and runs outside CI. It has not yet run end to end, because the top has
-no routed database.
+hours and runs outside CI. It has not yet run end to end, because the top's
+detailed route had not ended at this commit.
 
 Other targets: `make model` (the two Murphi models, outside CI), the
 partition stages `make link-synth` to `make link-route`, `make link-eco`,
-`make link-views`, the top stages `make top-synth` and `make top-floorplan`,
+`make link-views`, the top stages `make top-synth`, `make top-floorplan`,
+`make top-place`, `make top-cts`, `make top-grt`, `make top-route` and
+`make top-gds`,
 `make scripts-tests` (the bad cases of the own checks).
 
 ## Tools
@@ -105,7 +110,7 @@ Verilator, Python 3, and `rumur` for `make model`.
 
 ## What is closed and what is open
 
-Closed at commit 79f017a:
+Closed:
 
 - Specification (`doc/plan.rst`), interface guide (`doc/interface.rst`),
   review table (`doc/design_review.rst`) and integration notes.
@@ -117,33 +122,34 @@ Closed at commit 79f017a:
 - Testbenches of both levels, written from the specification, with resets
   from a random start state at their minimum lengths; both pass the mutant
   bars and 90% coverage with no exclusion.
-- The partition laid out on a fixed outline: routed clean by the router,
-  IR 0.88% against its 1.0% share, 20 checks of `signoff run` passing, and
-  its hand-off views (`make link-views`).
+- The partition `eqm_link`: SIGNOFF PASS with the run recorded (run
+  2026-12-25-link-clock-rules, commit 5608fc8), and its hand-off views
+  (`make link-views`).
 - The project's own checks (`scripts/`), each seen to fail on its bad case.
 
 Open:
 
-- The top's layout: a clock tree that balances the gated and ungated top
-  registers against the partition pins (top registers 414 to 839 ps, over
-  the 600 ps insertion limit), repair after the tree, routing with the M7
-  reservation (the partition pins at M5 strap ends that stopped it are gone
-  in the latest partition run), GDS with the partitions merged, and its
-  `signoff run`. Flat timing, skew through the hierarchy and the top's scan
-  shift wait for it. Its IR figure is an estimate at the floorplan.
+- The top's detailed route, GDS with the partitions merged, and its
+  `signoff run`. The router had ended two of its passes (56,404 markers
+  after the first, 23,715 after the second) when this commit was made. Flat
+  timing, skew through the hierarchy, the top's scan shift and the
+  manufacturability report of the top wait for it.
+- Top timing after the clock tree: repair is off in this pass because it did
+  not converge. Setup misses by up to 428 ps on clock gate enables that the
+  `gnt<i>_ready` inputs drive through logic in the middle of the spine, and
+  by up to 99 ps on 1,634 register paths; hold misses by up to 84 ps.
+- Insertion delay through the hierarchy: 658 ps at SS (late) against 600 ps.
+  One strip region with a 71-register clock gate sets the pace, and the
+  partition's own tree spans 82 ps of the 100 ps skew budget.
+- The clock-layer rule: 596 shapes in the partition, nearly all via stacks
+  at trunk pins that step outside the one-row window, and 8,353 guides of
+  top trunk nets below M5.
 - `own_module` is one register that feeds the eight extractors across the
-  die, and starts the worst path of the placed top.
-- The partition's open rows in `signoff/pending`: clock pin slew 87.8 ps at
-  TT on 21 pins, from one wide leaf under a clock gate, and no recorded clean
-  run.
-- The clock-layer rule: 707 segments of the partition's clock nets run below
-  M5, because global routing gives the nets that feed clock gates the signal
-  layers.
+  die.
 - The two fixed latencies are checked only combined by the committed bench,
   since a queue that turns eligible shows at the ports only by its dequeue.
 - The four-state check compiles a copy of the RTL in which the constant
   bits of unused queues become initial values, because Icarus rejects bits of
   one variable driven from both `always_ff` and `assign`.
-- The partition's flow files changed after the database of run
-  2026-12-25-link-closure was built (comments and a removed report line), so
-  `make` of the partition restarts at global placement.
+- The partition's IR drop is 0.996% of its 1.0% share, with the worst point
+  at a clock buffer in the channel between the credit RAMs.
