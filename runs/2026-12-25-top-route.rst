@@ -8,7 +8,8 @@ partition of run 2026-12-25-link-closure. The partition's views were then
 replaced by those of run 2026-12-25-link-clock-rules, whose abstract is the
 same byte for byte and whose Liberty differs slightly, so the GDS merge and
 the sign-off run read the newer partition. The netlist is that of the RTL
-freeze. Setup is read at the slow corner and hold at the fast corner with
+freeze, and the flow files are those of commit e17fee6 (the comments of
+the clock tree section of ``config.mk`` changed after the run). Setup is read at the slow corner and hold at the fast corner with
 derates and uncertainty; the clock figures are late arrivals at the slow
 corner on placement parasitics.
 

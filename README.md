@@ -25,8 +25,10 @@ partitions (spread 88 ps, but 658 ps of insertion against 600), and it
 routes globally with no overflow. Its detailed route was still running when
 this commit was made, so the top has not been streamed out or run through
 `signoff run`, and the block as a whole is not signed off. The figures below
-come from the runs named beside them (records in `runs/`), made with the
-flow at commit e17fee6 for the top.
+come from the runs named beside them (records in `runs/`). The top's routing
+run used the flow of commit e17fee6. The flow at commit 7ff811c splits the
+clock gates after placement, and has been run through the clock tree only
+(run 2026-12-25-top-split-gates).
 
 ## Targets and results
 
