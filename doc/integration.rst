@@ -167,17 +167,26 @@ pin       layer   notes
 ``VSS``   M9      as ``VDD``
 ========= ======= ==============================================================
 
-The static IR-drop limit of 3% per rail is shared as 0.5% inside each
-partition and 2.5% in the top grid, from the bumps down to the partitions'
+The static IR-drop limit of 3% per rail is shared as 1.0% inside each
+partition and 2.0% in the top grid, from the bumps down to the partitions'
 M6 pins. The chip grid must deliver the supply to the block's M9 pins with
-its own drop outside this 3%. For planning, count 2.0 mW for each
-``fakeram_256x64`` and 1.2 mW for each other macro, 88 macros in all. With
-a logic estimate of 12 mW per partition and 20 mW for the top, the block
-draws about 247 mW, or 353 mA on each rail at 0.70 V, and the floorplan IR
-analysis of the top grid gives a worst drop of 1.86% on VDD and 2.08% on
-VSS with bumps at 35 um.
-Both are estimates until the workload run gives the activity and the
-sign-off IR check runs on the routed block.
+its own drop outside this 3%. The signed-off partition draws 59.2 mW at TT
+in its own sign-off run, most of it in its RAMs, and drops 0.97% on VDD and
+1.00% on VSS (run 2026-12-25-link-clock-rules). The floorplan IR analysis of
+the top grid, with 58.9 mW in each partition and bumps at 35 um, gives 1.27%
+on VDD and 1.23% on VSS (run 2026-12-25-top-ir-partition). The top's figure
+is an estimate until the sign-off IR check runs on the routed top.
+
+Pin orders
+----------
+
+``doc/pins/eqm_link_pins.csv`` and ``doc/pins/eqm_top_pins.csv`` give every
+signal pin of each level with its side, its order along that side (from west
+to east, or from south to north), its layer and its centre. They are
+written by ``scripts/pin_order.tcl`` from the partition's signed-off
+database and from the top's floorplan, where the top's pins are fixed.
+``make pin-orders`` writes them again from the databases that
+``SCRIPTS_LINK_DB`` and ``SCRIPTS_TOP_DB`` name.
 
 Hand-off views
 --------------

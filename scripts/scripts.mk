@@ -207,6 +207,17 @@ four-state:
 	$(call four_state_level,eqm_top,top,$(FOUR_RTL) $(FOUR_TOP_RTL))
 	@$(SCRIPTS_VERDICT) four-state $(FOUR)/eqm_link.result $(FOUR)/eqm_top.result
 
+# Pin order of both levels from their databases
+PINS ?= $(SCRIPTS_WORK)/pins
+.PHONY: pin-orders
+pin-orders: $(SCRIPTS_LINK_DB) $(SCRIPTS_TOP_DB)
+	@mkdir -p $(PINS)
+	@PIN_DB=$(SCRIPTS_LINK_DB) PIN_CSV=$(PINS)/eqm_link_pins.csv $(SCRIPTS_OPENROAD) $(SCRIPTS_DIR)/pin_order.tcl \
+	  > $(PINS)/eqm_link.log 2>&1 || { tail -5 $(PINS)/eqm_link.log; exit 1; }
+	@PIN_DB=$(SCRIPTS_TOP_DB) PIN_CSV=$(PINS)/eqm_top_pins.csv $(SCRIPTS_OPENROAD) $(SCRIPTS_DIR)/pin_order.tcl \
+	  > $(PINS)/eqm_top.log 2>&1 || { tail -5 $(PINS)/eqm_top.log; exit 1; }
+	@grep -h "^pin_order:" $(PINS)/eqm_link.log $(PINS)/eqm_top.log
+
 # Bad cases: each check must fail on its own, with the miss named
 SCRIPTS_CASES = $(SCRIPTS_WORK)/cases
 SCRIPTS_CASE_DIR = $(SCRIPTS_ROOT)/tests/cases
@@ -245,6 +256,15 @@ scripts-tests: $(SCRIPTS_LINK_DB) $(SCRIPTS_TOP_DB) $(FLAT)/eqm_link.views $(FLA
 	$(call scripts_case,scripts_mfg_violations,\
 	  $(MAKE) --no-print-directory manufacturability MFG=$(SCRIPTS_CASES)/manufacturability \
 	    SCRIPTS_LINK_DB=$(SCRIPTS_CASES)/mfg_link.odb SCRIPTS_TOP_DB=$(SCRIPTS_CASES)/mfg_top.odb,padding_violations m7_violations)
+	@CHECK_DB=$(SCRIPTS_LINK_DB) CHECK_EDIT=$(SCRIPTS_CASE_DIR)/scripts_pin_unplaced/edit.tcl CHECK_OUT=$(SCRIPTS_CASES)/pin_unplaced.odb \
+	  $(SCRIPTS_EDIT_DB) > $(SCRIPTS_CASES)/pin_unplaced.edit.log 2>&1 || { tail -5 $(SCRIPTS_CASES)/pin_unplaced.edit.log; exit 1; }
+	@echo "scripts: case scripts_pin_unplaced"
+	@if PIN_DB=$(SCRIPTS_CASES)/pin_unplaced.odb PIN_CSV=$(SCRIPTS_CASES)/pin_unplaced.csv \
+	    $(SCRIPTS_OPENROAD) $(SCRIPTS_DIR)/pin_order.tcl > $(SCRIPTS_CASES)/pin_unplaced.log 2>&1; then \
+	  echo "scripts: scripts_pin_unplaced passed, which it must not"; exit 1; fi
+	@grep -q "deq_valid has no pin shape" $(SCRIPTS_CASES)/pin_unplaced.log \
+	  || { echo "scripts: scripts_pin_unplaced failed without naming deq_valid"; tail -5 $(SCRIPTS_CASES)/pin_unplaced.log; exit 1; }
+	@grep -h "no pin shape" $(SCRIPTS_CASES)/pin_unplaced.log
 	@echo "scripts: every bad case fails"
 
 # The flat case takes one full sta session
