@@ -101,7 +101,8 @@ partition stages `make link-synth` to `make link-route`, `make link-eco`,
 `make link-views`, the top stages `make top-synth`, `make top-floorplan`,
 `make top-place`, `make top-cts`, `make top-grt`, `make top-route` and
 `make top-gds`,
-`make scripts-tests` (the bad cases of the own checks).
+`make scripts-tests` (the bad cases of the own checks), `make pin-orders`
+(the pin orders in `doc/pins`).
 
 ## Tools
 
@@ -128,6 +129,8 @@ Closed:
   2026-12-25-link-clock-rules, commit 5608fc8), and its hand-off views
   (`make link-views`).
 - The project's own checks (`scripts/`), each seen to fail on its bad case.
+- Pin orders of both levels (`doc/pins`), written from the partition's
+  signed-off database and the top's floorplan.
 
 Open:
 
