@@ -109,3 +109,44 @@ Global routing ended with no overflow. The partition pins that stopped the
 previous attempt (DRT-0073) were reached. The region nets that feed clock
 gates took the signal layers, as in the partition before run
 2026-12-25-link-clock-rules.
+
+Detailed route
+--------------
+
+The router runs with no pass limit. It reached the partition pins, and its
+markers fell slowly after the second pass::
+
+    [INFO DRT-0199]   Number of violations = 56404.    (pass 0, 39 min)
+    [INFO DRT-0199]   Number of violations = 23715.    (pass 1)
+    [INFO DRT-0199]   Number of violations = 21748.    (pass 2)
+    [INFO DRT-0199]   Number of violations = 11515.    (pass 3)
+    [INFO DRT-0199]   Number of violations = 9501.     (pass 4)
+    [INFO DRT-0199]   Number of violations = 8873.     (pass 5)
+    [INFO DRT-0199]   Number of violations = 8541.     (pass 6)
+
+The marker report after pass 5 (``5_route_drc.rpt-5.rpt``) puts 8,779 of
+the 8,873 markers in the spine between x = 100 and 200 um, mostly shorts and
+end-of-line keep-outs on M2 to M4 (1,646 M2 shorts, 1,572 M2, 1,037 M4 and
+831 M3 keep-outs). That is the box of the release counts, which holds their
+6,800 cells and their fan-in between the near bands of links 0 and 4, and
+through which every spine wire from the west edge's enqueue and release
+ports passes. After pass 0 the router had put 330,202 um on M2 and
+315,617 um on M4, and only 45,728 um on M5 and 110,530 um on M6. The box is
+the cause to fix in the next floorplan: spread the release counts along the
+spine or give them a box clear of the spine's through wires.
+
+A second copy of the global route was started on CPUs 8-14 with the router
+capped at its first passes (``DETAILED_ROUTE_END_ITERATION=1``, 7 threads),
+so that a dirty routed top could be streamed out and run through
+``signoff run``. Neither run had ended when the work stopped, after pass 7
+of the first and in pass 0 of the second.
+
+Not done
+--------
+
+- Detailed route to the end, fill, GDS with the partitions merged, the
+  route picture, ``signoff run`` of the top, and the project's own checks
+  on the routed top (flat timing, clock tree through the hierarchy, scan
+  shift, cells and area, manufacturability).
+- Repair after the tree (off in this pass).
+- The 600 ps insertion limit (658 ps late at SS on placement parasitics).

@@ -21,6 +21,6 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,no
 2026-12-25-link-clock-rules,2026-12-25,5608fc8,eqm_link,detailed route,0.018,0.000,0.005,0,0,8472,24775,leaves behind macros get own buffers at the tree (19 added; 5 resized); trunk nets rerouted alone on M5-M6; clock pin slew 47.0 ps at TT; clock-layer rule 596; IR 0.996%; signoff PASS with --record
 2026-12-25-top-route,2026-12-25,e17fee6,eqm_top,detailed placement,-0.035,-0.180,,,,,,partition views of run 2026-12-25-link-closure; repair on the worst tenth
 2026-12-25-top-route,2026-12-25,e17fee6,eqm_top,clock tree,-0.428,-94.197,-0.084,,,133048,,13 regions under one trunk with the partition pins; spread 87.8 ps; largest 658.3 ps late at SS; no repair
-2026-12-25-top-route,2026-12-25,e17fee6,eqm_top,global route,,,,0,,,,0 overflow; 8353 trunk guides below M5; detailed route 56404 then 23715 21748 11515 markers after passes 0 to 3
+2026-12-25-top-route,2026-12-25,e17fee6,eqm_top,global route,,,,0,,,,0 overflow; 8353 trunk guides below M5; detailed route 56404 23715 21748 11515 9501 8873 8541 markers after passes 0 to 6; 8779 of pass 5 in the release box
 2026-12-25-top-split-gates,2026-12-25,7ff811c,eqm_top,detailed placement,-0.013,-0.050,,,,,,123 clock gates split into 333 of at most 16 registers; gate clocks -80 ps until the tree
 2026-12-25-top-split-gates,2026-12-25,7ff811c,eqm_top,clock tree,-0.123,-56.897,-0.084,,,,,before repair -0.145 and -128.641; setup repair stopped at pass 314; spread 96.0 ps; largest 677.7 ps; not routed

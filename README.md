@@ -135,8 +135,11 @@ Closed:
 Open:
 
 - The top's detailed route, GDS with the partitions merged, and its
-  `signoff run`. The router had ended two of its passes (56,404 markers
-  after the first, 23,715 after the second) when this commit was made. Flat
+  `signoff run`. The router had ended seven passes (56,404 markers after
+  the first, 8,541 after the seventh) when this commit was made, and 8,779
+  of the 8,873 markers of pass 5 lie in the spine between x = 100 and
+  200 um, in the box of the release counts through which the spine's wires
+  from the west edge pass. Flat
   timing, skew through the hierarchy, the top's scan shift and the
   manufacturability report of the top wait for it.
 - Top timing after the clock tree: repair is off in this pass because it did
