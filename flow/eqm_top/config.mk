@@ -83,25 +83,37 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
-# Setup repair after the tree is off: it took 29 minutes to move the worst
-# endpoint from -156 to -102 ps (run 2026-12-25-top-release-box), whose
-# causes are the release arbiter's logic depth and the skew between spine
-# regions. Hold repair is bounded by its buffer count, because it stalls at
-# an AHB input (u_ahb.phase_address, -57 ps) after about 3,200 buffers and
-# then adds one a pass without gain; its pass bound does not stop it.
+# Setup repair after the tree works on every failing endpoint. With the
+# release drain in two cycles and the clock gates at the leaves, 149
+# endpoints failed after the tree (worst -173.1 ps), and 100 passes on the
+# worst tenth of them reached -73.7 ps in 84 s. Hold repair may use the
+# kit's delay cells (post_cts.tcl), and is bounded by its buffer count
+# because each pass adds one buffer at most once it is near its margin.
 export TOP_CTS_REPAIR = 1
-export TOP_CTS_SETUP_ITERATIONS = 0
-export TOP_CTS_HOLD_BUFFER_PERCENT = 6
+export TOP_CTS_SETUP_ITERATIONS = 600
+export TOP_CTS_HOLD_BUFFER_PERCENT = 8
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_rules.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_global_route.tcl
-# No repair at global route in this pass: the tree's repair already works on
-# the worst endpoints, and the long spine paths need placement changes.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair once more on the global route's parasitics, which see the long
+# spine wires that placement estimates short.
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # Detailed routing
-# The router runs to the end, with no limit on its passes.
+# The router stops after 24 passes and the ECO below routes the nets that
+# still carry markers. Run to its end, it kept two markers of one M6 wire
+# from pass 9 to pass 48, 35 minutes of the top's route (run
+# 2026-12-25-top-routed).
+export DETAILED_ROUTE_END_ITERATION = 24
+
+# ECO
+# The shared ECO script (route_eco.tcl) reads these names. It repairs setup
+# and hold on the extracted wires, holding hold at the fast corner 5 ps
+# above its limit, and routes the changed and marked nets again.
+export LINK_ECO_HOLD_MARGIN = 5
+export LINK_ECO_SETUP = 1
+export LINK_ECO_ROUTE_PASSES = 12
 
 # Finishing
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_rc.tcl

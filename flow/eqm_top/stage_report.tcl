@@ -11,7 +11,9 @@ proc top_corner_slack {corner side} {
         if {$worst eq "" || $slack < $worst} { set worst $slack }
     }
     if {$worst eq ""} {
-        set worst [get_property [find_timing_paths -path_delay $side -corner $corner] slack]
+        set paths [find_timing_paths -path_delay $side -corner $corner -slack_max 1e30]
+        if {![llength $paths]} { error "stage_report: no $side path at $corner" }
+        set worst [get_property [lindex $paths 0] slack]
     }
     return [list $worst $total]
 }

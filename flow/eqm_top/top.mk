@@ -40,17 +40,18 @@ TOP_FLOORPLAN_INPUTS = $(TOP_STAMPS)/synth.hash $(TOP_LINK_LEF) $(TOP_SCRIPTS)/f
 TOP_PLACE_INPUTS = $(TOP_STAMPS)/floorplan.hash $(TOP_LINK_SLOW_LIB) $(TOP_LINK_FAST_LIB) \
   $(TOP_COMMON)/padding.tcl $(TOP_COMMON)/place_repair.tcl \
   $(addprefix $(TOP_SCRIPTS)/,place_groups.tcl place_seeds.tcl gate_split.tcl scan_chains.tcl place_report.tcl)
-TOP_CTS_INPUTS = $(TOP_STAMPS)/place.hash $(addprefix $(TOP_SCRIPTS)/,cts_setup.tcl post_cts.tcl trunk.tcl stage_report.tcl)
+TOP_CTS_INPUTS = $(TOP_STAMPS)/place.hash $(addprefix $(TOP_SCRIPTS)/,cts_setup.tcl post_cts.tcl trunk.tcl gate_flatten.tcl stage_report.tcl)
 TOP_GLOBAL_ROUTE_INPUTS = $(TOP_STAMPS)/cts.hash \
   $(addprefix $(TOP_SCRIPTS)/,route_rules.tcl net_names.tcl clock_layers.tcl post_global_route.tcl)
 TOP_ROUTE_INPUTS = $(TOP_STAMPS)/global_route.hash
-TOP_FINAL_INPUTS = $(TOP_STAMPS)/route.hash $(TOP_LINK_GDS) $(TOP_SCRIPTS)/final_rc.tcl
+TOP_ECO_INPUTS = $(TOP_STAMPS)/route.hash $(addprefix $(TOP_COMMON)/,route_extract.tcl route_eco.tcl padding.tcl stage_summary.tcl)
+TOP_FINAL_INPUTS = $(TOP_STAMPS)/eco.hash $(TOP_LINK_GDS) $(TOP_SCRIPTS)/final_rc.tcl
 TOP_IR_INPUTS = $(TOP_STAMPS)/floorplan.hash $(TOP_SCRIPTS)/ir.tcl $(TOP_SCRIPTS)/bumps.tcl
 
 # Each stage hashes its own section of the config, so that a setting of a
 # later stage restarts the flow there. Lines above the first of these
 # headings belong to synthesis.
-TOP_SECTIONS = Floorplan|Placement|Clock tree|Routing|Detailed routing|Finishing
+TOP_SECTIONS = Floorplan|Placement|Clock tree|Routing|Detailed routing|ECO|Finishing
 top_section = awk -v want='$(1)' 'BEGIN {section = "early"} /^\# ($(TOP_SECTIONS))$$/ {section = substr($$0, 3)} section == want' $(TOP_CONFIG)
 
 # Rewrite a stage's hash only when the content of its inputs changed, so
@@ -82,7 +83,10 @@ $(TOP_STAMPS)/global_route.hash: $(TOP_STAMPS)/cts.hash top-hash-force
 $(TOP_STAMPS)/route.hash: $(TOP_STAMPS)/global_route.hash top-hash-force
 	$(call top_hash,$@,$(TOP_ROUTE_INPUTS),Detailed routing)
 
-$(TOP_STAMPS)/final.hash: $(TOP_STAMPS)/route.hash top-hash-force
+$(TOP_STAMPS)/eco.hash: $(TOP_STAMPS)/route.hash top-hash-force
+	$(call top_hash,$@,$(TOP_ECO_INPUTS),ECO)
+
+$(TOP_STAMPS)/final.hash: $(TOP_STAMPS)/eco.hash top-hash-force
 	$(call top_hash,$@,$(TOP_FINAL_INPUTS),Finishing)
 
 $(TOP_STAMPS)/ir.hash: $(TOP_STAMPS)/floorplan.hash top-hash-force
@@ -135,13 +139,23 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/global_route.hash $(TOP_RESULTS)/4_cts
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.hash $(TOP_RESULTS)/5_1_grt.odb
 	@echo "top: detailed route and filler"
 	@rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route.* $(TOP_RESULTS)/6_*
+	@rm -f $(TOP_WORK)/reports/asap7/eqm_top/base/5_route_drc.rpt
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	@echo "top: detailed route done"
 
-$(TOP_RESULTS)/6_final.odb: $(TOP_STAMPS)/final.hash $(TOP_RESULTS)/5_route.odb
-	@echo "top: fill, final report and GDS with $(if $(TOP_LINK_GDS),the partition's GDS,an empty eqm_link)"
+# The ECO takes the place of the flow's fill step, which only copies the
+# routed database on this platform, and writes 6_1_fill.odb.
+$(TOP_RESULTS)/6_1_fill.odb: $(TOP_STAMPS)/eco.hash $(TOP_RESULTS)/5_route.odb
+	@echo "top: repair and clean-up on the routed database"
 	@rm -f $(TOP_RESULTS)/6_*
-	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_COMMON)/route_extract.tcl RUN_LOG_NAME_STEM=5_4_extract
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_COMMON)/route_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	@echo "top: ECO done"
+
+$(TOP_RESULTS)/6_final.odb: $(TOP_STAMPS)/final.hash $(TOP_RESULTS)/6_1_fill.odb
+	@echo "top: final report and GDS with $(if $(TOP_LINK_GDS),the partition's GDS,an empty eqm_link)"
+	@rm -f $(TOP_RESULTS)/6_final* $(TOP_RESULTS)/6_1_merged.gds
+	$(TOP_ORFS) do-6_final.sdc do-6_report do-gds
 	@echo "top: final report and GDS done"
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb
@@ -153,7 +167,7 @@ $(TOP_FLOORPLAN)/ir.rpt: $(TOP_STAMPS)/ir.hash $(TOP_RESULTS)/2_floorplan.odb
 	$(TOP_OPENROAD) $(TOP_SCRIPTS)/ir.tcl > $(TOP_FLOORPLAN)/ir.log 2>&1 || { tail -20 $(TOP_FLOORPLAN)/ir.log; exit 1; }
 	@grep -h "^ir:\|^bumps:\|^Net\|Worstcase IR\|Percentage" $(TOP_FLOORPLAN)/ir.log | tee $@
 
-.PHONY: top-standin top-synth top-floorplan top-place top-cts top-grt top-route top-final top-gds top-ir top-views top-image top-image-route
+.PHONY: top-standin top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-gds top-ir top-views top-image top-image-route
 top-standin: $(TOP_WORK)/standin/eqm_link.lef
 top-synth: $(TOP_RESULTS)/1_synth.v
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
@@ -161,6 +175,7 @@ top-place: $(TOP_RESULTS)/3_place.odb
 top-cts: $(TOP_RESULTS)/4_cts.odb
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
 top-route: $(TOP_RESULTS)/5_route.odb
+top-eco: $(TOP_RESULTS)/6_1_fill.odb
 top-final: $(TOP_RESULTS)/6_final.odb
 top-gds: $(TOP_RESULTS)/6_final.gds
 top-ir: $(TOP_FLOORPLAN)/ir.rpt
