@@ -34,3 +34,5 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,no
 2026-12-25-top-routed,2026-12-25,2c1df2c,eqm_top,detailed route,-0.453,-398.400,-0.059,,2,,,49 passes in 2 h 9 min; 2 markers from pass 9 on (net19426 at u_link2's west edge); signoff FAIL 22 passed; IR 1.58%/1.49%; all 36 scan chains shift
 2026-12-25-release-pipeline,2026-12-25,083e4ac,eqm_top,clock tree,-0.198,-8.133,-0.058,,,,,two-cycle release drain; 191 endpoints before placement repair (1755 before the change); 163 failing after the tree; spread 113.4 ps; largest 624.7 ps; 3414 hold buffers (bound 6%)
 2026-12-25-release-pipeline,2026-12-25,3dc0bae,eqm_top,global route,,,,0,,,,14.4% of resources; 1042 mm of guides (1119 mm before the change); not routed in detail
+2026-12-25-top-clock-gates,2026-12-25,6c2df77,eqm_top,clock tree,-0.141,-1.643,0.007,,,,,492 of 501 gates drive their registers directly (1097 delay buffers); 33 failing endpoints (163 before); 3652 hold buffers with the HB cells; spread 119.2 ps; largest 633.5 ps
+2026-12-25-top-clock-gates,2026-12-25,6c2df77,eqm_top,global route,-0.087,,,0,,,,14.45% of resources; repair at global route from -253.6 to -86.8 ps (34 endpoints); slack is the repair's own figure
