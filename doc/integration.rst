@@ -144,8 +144,10 @@ chains          clock      level          notes
 Each chain passes a flop's QN to the next scan input, so a bit is inverted at
 every flop it passes. For each partition the flow writes the order of every
 chain, flop by flop, beside the netlist (``scan_chains.txt``), from which you
-get each chain's length and inversion. The scan ports have a budget of 450 ps
-in functional mode and 2.0 ns in shift mode.
+get each chain's length and inversion. The ports of a partition's chains lie
+beside that link's ports on the north or south edge, and ``scan_en`` and the
+ports of chains 0 to 3 on the west edge. The scan ports have a budget of
+450 ps in functional mode and 2.0 ns in shift mode.
 
 Routing and the M7 reservation
 ------------------------------

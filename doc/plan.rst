@@ -866,12 +866,15 @@ Pins
 ====== ======== =========================================================================
 edge   layer    ports
 ====== ======== =========================================================================
-north  M5       ``deq``, ``crd``, ``gnt`` of links 0 to 3, 141 pins each, centred above
-                their partitions every eighth track, and ``clk_core`` at x = 335.8 um
-south  M5       ``deq``, ``crd``, ``gnt`` of links 4 to 7, below their partitions
+north  M5       ``deq``, ``crd``, ``gnt`` of links 0 to 3, 141 pins each, and the
+                ``scan_in`` and ``scan_out`` ports of each partition's four chains,
+                centred above their partitions every eighth track, and ``clk_core``
+                at x = 335.8 um
+south  M5       the same for links 4 to 7, below their partitions
 west   M4       ``enq`` of all links across the spine's height (y = 125.5 to 181.5 um),
                 ``rel`` and ``rst_core_n`` above them, then ``ahb``, ``hclk`` and
-                ``hresetn``, and the scan ports below the spine
+                ``hresetn``, and ``scan_en`` with the top's own chains 0 to 3
+                below the spine
 ====== ======== =========================================================================
 
 A partition has its ``deq`` pins on its link edge and all other pins on its

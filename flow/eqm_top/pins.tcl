@@ -41,10 +41,17 @@ proc edge_row {bits edge centre step} {
 }
 
 # link ports above and below their partitions
+# Each partition's four scan chains end on the block's ports beside its link
+# ports. From the west edge, the chains of the east partitions crossed 600 um
+# of spine and missed the func mode's 450 ps budget by up to 123 ps after the
+# tree (run 2026-12-25-top-clock-gates).
 foreach link {0 1 2 3 4 5 6 7} {
     set edge [expr {$link < 4 ? "north" : "south"}]
     set centre [expr {[dict get $column_x $link] + $part_w / 2.0}]
     set bits [port_bits [list "crd${link}_*" "deq${link}_*" "gnt${link}_*"]]
+    foreach chain [list [expr {4 + 4 * $link}] [expr {5 + 4 * $link}] [expr {6 + 4 * $link}] [expr {7 + 4 * $link}]] {
+        lappend bits "scan_in\[$chain\]" "scan_out\[$chain\]"
+    }
     lassign [edge_row $bits $edge $centre 8] low high
     puts "pins: link $link, [llength $bits] pins on the $edge edge from [format %.2f $low] to [format %.2f $high] um"
 }
@@ -70,7 +77,7 @@ set bits [port_bits {hclk hresetn ahb_*}]
 lassign [edge_row $bits west [expr {$top_rel + 6.0 + [llength $bits] * 0.096 / 2.0}] 2] low3 high3
 puts "pins: release and rst_core_n to [format %.2f $top_rel] um, AHB, hclk and hresetn from [format %.2f $low3] to [format %.2f $high3] um"
 
-# scan below the enqueue field
-set bits [port_bits {scan_en scan_in* scan_out*}]
+# scan enable and the top's own chains below the enqueue field
+set bits [port_bits {scan_en {scan_in\[[0-3]\]} {scan_out\[[0-3]\]}}]
 lassign [edge_row $bits west [expr {$low - 6.0 - [llength $bits] * 0.096 / 2.0}] 2] low4 high4
 puts "pins: scan from [format %.2f $low4] to [format %.2f $high4] um"

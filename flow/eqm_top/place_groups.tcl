@@ -13,7 +13,7 @@ set edge_patterns {deq%i_* g_link\\[%i\\].u_deq_edge.* crd%i_ready g_link\\[%i\\
 set near_patterns {g_link\\[%i\\].cfg_near* cfg_done_near\\[%i\\]* g_link\\[%i\\].u_crossbar.u_output.* g_link\\[%i\\].u_crossbar.slice_ready*
     g_link\\[%i\\].u_enq_under.* g_link\\[%i\\].reset_copy_n* g_link\\[%i\\].g_mid.u_enq_mid.rst_n* init_near\\[%i\\]*}
 set west_patterns {rel_ready* u_register.* u_ahb.* ahb_h* request_* result_* acknowledge_toggle* hold_echo*
-    core_up* core_ready* core_enable* table_* cfg_addr* cfg_wdata* cfg_write* cfg_valid* u_core_reset_sync.* core_reset_sync_n*
+    core_up* core_ready* core_enable* table_* cfg_valid* u_core_reset_sync.* core_reset_sync_n*
     top_reset_n* enq?_ready* g_link\\[?\\].u_enq_west.* g_link\\[?\\].spine_data* g_link\\[?\\].spine_valid*
     g_link\\[?\\].g_mid.u_enq_mid.in_*}
 # Synthesis names the register block's own_module after the grant word bits
@@ -25,8 +25,13 @@ set west_patterns {rel_ready* u_register.* u_ahb.* ahb_h* request_* result_* ack
 # column, 200 um from the counts, the event's path through the adder to the
 # overflow count's clock gate missed by 484 ps at placement, while the pin
 # has 628 ps of the cycle to reach the input register.
+# The partitions' configuration words (cfg_addr, cfg_wdata, cfg_write) go to
+# all eight partitions, so their registers sit with the counts in the middle
+# of the spine. From the west column, the wire to u_link3 alone took 494 ps
+# after the tree (run 2026-12-25-top-clock-gates).
 set release_patterns {release_* u_release.* g_link\\[?\\].u_drain_west.*
-    u_register.release_discard_count* u_register.release_overflow_count* table_*}
+    u_register.release_discard_count* u_register.release_overflow_count* table_*
+    cfg_addr* cfg_wdata* cfg_write*}
 
 # Bits of a packed bus per link: the extractor words and the answers
 proc bus_slice {name link width} {
