@@ -36,3 +36,6 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,no
 2026-12-25-release-pipeline,2026-12-25,3dc0bae,eqm_top,global route,,,,0,,,,14.4% of resources; 1042 mm of guides (1119 mm before the change); not routed in detail
 2026-12-25-top-clock-gates,2026-12-25,6c2df77,eqm_top,clock tree,-0.141,-1.643,0.007,,,,,492 of 501 gates drive their registers directly (1097 delay buffers); 33 failing endpoints (163 before); 3652 hold buffers with the HB cells; spread 119.2 ps; largest 633.5 ps
 2026-12-25-top-clock-gates,2026-12-25,6c2df77,eqm_top,global route,-0.087,,,0,,,,14.45% of resources; repair at global route from -253.6 to -86.8 ps (34 endpoints); slack is the repair's own figure
+2026-12-26-top-pins-cfg,2026-12-26,14186d6,eqm_top,detailed placement,-0.006,-0.020,,,,,,partition scan ports at the link edges; configuration word registers mid-spine
+2026-12-26-top-pins-cfg,2026-12-26,14186d6,eqm_top,clock tree,-0.043,-0.483,-0.003,,,,,spread 102.2 ps; largest 607.0 ps; hold stuck at one scan input
+2026-12-26-top-pins-cfg,2026-12-26,14186d6,eqm_top,global route,-0.053,,,0,,,,14.20% of resources; repair's own slack; top-paths on 5_1_grt.odb 15 failing endpoints worst -66.8 ps
