@@ -154,23 +154,25 @@ Open:
 - The top's SIGNOFF PASS. Its first full route (run
   2026-12-25-top-routed) left 2 router markers, one M6 wire of `net19426`
   against the west edge of `u_link2`, which the router kept from its ninth
-  pass to its last; no ECO has been written for it yet.
-- Top timing: setup misses by 452.8 ps at SS on the routed top (1,814
-  endpoints). No repair ran after the clock tree or after routing. The worst
-  path now runs from `gnt2_ready` to a grant slice's clock gate through
-  logic placed far from both (589 ps on two long nets); most of the other
-  misses are the release counts, whose chain from the module table is about
-  30 logic levels. The two-cycle drain merged at commit 2c1e909 takes the
-  release path to 17 levels in synthesis. Placed with it and given its
-  clock tree, the top has 163 failing endpoints instead of 1,749, TNS -8.1
-  ns instead of -193.0, and the paths into clock gate enables lead at -197.5
-  ps, their gates clocked about 167 ps before the launching registers (run
-  2026-12-25-release-pipeline). It has not been routed, so every routed
-  figure here is from the RTL before it.
-- Hold misses by 58.8 ps at FF, first at the AHB inputs: the SDC holds
-  `hclk` to its 75 ps uncertainty and hold repair stalls there, adding
-  buffers that do not move the path, until its bound stops it (3,830 hold
-  buffers).
+  pass to its last. The router now stops after 24 passes, and an ECO stage
+  (`make top-eco`, the partition's `route_eco.tcl`) repairs setup and hold
+  on the extracted wires and routes the changed and marked nets again.
+- Top timing: setup misses by 452.8 ps at SS on the routed top of run
+  2026-12-25-top-routed (1,814 endpoints), which has the RTL before the
+  two-cycle release drain and had no repair after the clock tree or after
+  routing. Since then, with the same flow, the drain alone left 163 failing
+  endpoints after the tree (run 2026-12-25-release-pipeline). Clock gates
+  that drive their registers directly behind delay buffers, and setup repair
+  after the tree and at global route, left 33 (run
+  2026-12-25-top-clock-gates). With each partition's scan ports beside its
+  link ports and the configuration registers in the middle of the spine,
+  15 endpoints fail at global route, worst -66.8 ps on placement parasitics
+  (run 2026-12-26-top-pins-cfg). That layout has not been routed yet, so
+  every routed figure here is from the old run.
+- Hold misses by 58.8 ps at FF on the old routed top, first at the AHB
+  inputs, where hold repair with BUFx2 alone stalled. With the kit's delay
+  cells allowed in the repair after the tree, hold at FF ends at -2.7 ps on
+  one scan input after the tree (run 2026-12-26-top-pins-cfg).
 - Electrical: 1,040 slew misses at SS, mostly on scan inputs at the end of
   long chain wires; clock pin slew up to 116 ps at TT on 16 pins against 60.
 - `clk_core` skew through the hierarchy: 108.7 ps at SS against 100 (91.4
