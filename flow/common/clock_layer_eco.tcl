@@ -1,5 +1,6 @@
 # Clock layer ECO on the routed partition
 
+set start [clock seconds]
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 set block [ord::get_db_block]
@@ -101,11 +102,11 @@ proc link_pin_boxes {net} {
   return $boxes
 }
 
-# Count the shapes that break the clock layer rule
+# Count the shapes that break the clock layer rule, by net
 # A trunk segment on M1 to M4 must lie wholly within one row height of a
 # pin of its net, and a leaf net may have no segment or via on M5 and above.
-proc link_clock_rule_count {trunk_nets leaf_nets} {
-  set count 0
+proc link_clock_rule_breaks {trunk_nets leaf_nets} {
+  set breaks [dict create]
   foreach net [concat $trunk_nets $leaf_nets] {
     set trunk [expr {[lsearch -exact $trunk_nets $net] >= 0}]
     set wire [$net getWire]
@@ -129,14 +130,14 @@ proc link_clock_rule_count {trunk_nets leaf_nets} {
             set via [$shape getVia]
           }
           if {!$trunk && [[$via getTopLayer] getRoutingLevel] >= 5} {
-            incr count
+            dict incr breaks [$net getName]
           }
           continue
         }
         set level [[$shape getTechLayer] getRoutingLevel]
         if {!$trunk} {
           if {$level >= 5} {
-            incr count
+            dict incr breaks [$net getName]
           }
           continue
         }
@@ -152,10 +153,18 @@ proc link_clock_rule_count {trunk_nets leaf_nets} {
           }
         }
         if {!$inside} {
-          incr count
+          dict incr breaks [$net getName]
         }
       }
     }
+  }
+  return $breaks
+}
+
+proc link_clock_rule_count {trunk_nets leaf_nets} {
+  set count 0
+  foreach shapes [dict values [link_clock_rule_breaks $trunk_nets $leaf_nets]] {
+    incr count $shapes
   }
   return $count
 }
@@ -185,21 +194,29 @@ proc link_route {report} {
   return $markers
 }
 
-# Read the nets named in a router report
-proc link_report_nets {report} {
-  set nets [dict create]
+# Read the sources of each marker in a router report
+proc link_report_markers {report} {
+  set markers {}
   if {![file readable $report]} {
     return {}
   }
   set stream [open $report]
-  foreach {match name} [regexp -all -inline {net:(\S+)} [read $stream]] {
-    set net [[ord::get_db_block] findNet $name]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets $name $net
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^\s*srcs:(.*)$} $line match sources]} {
+      lappend markers [regexp -all -inline {\S+} $sources]
     }
   }
   close $stream
-  return [dict values $nets]
+  return $markers
+}
+
+# Report the pass's wall time and peak memory, and leave
+proc link_pass_end {} {
+  set stream [open /proc/self/status]
+  regexp {VmHWM:\s+(\d+)} [read $stream] match peak
+  close $stream
+  puts "Clock layer ECO: $::pass pass took [expr {[clock seconds] - $::start}] s, peak memory [format %.1f [expr {$peak / 1048576.0}]] GB"
+  exit
 }
 
 # Find the leaf nets with metal above M4
@@ -213,7 +230,7 @@ foreach net $::link_leaf_nets {
     lappend high_leaves $net
   }
 }
-set targets [expr {$pass eq "leaf" ? $high_leaves : $pass eq "trunk" ? $::link_trunk_nets : {}}]
+set targets [expr {$pass eq "leaf" ? $high_leaves : $pass in {trunk repair} ? $::link_trunk_nets : {}}]
 foreach net $targets {
   if {[llength [$net getGuides]] == 0} {
     utl::error FLW 962 "[$net getName] has no route guides to route again from"
@@ -246,7 +263,7 @@ if {$pass eq "leaf"} {
     puts "Clock layer ECO: leaf nets routed with $markers markers, blockages included"
   }
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-  exit
+  link_pass_end
 }
 
 # Check the whole partition with every net free
@@ -263,39 +280,71 @@ if {$pass in {check verify}} {
   if {$pass eq "verify" && $markers} {
     utl::error FLW 963 "the clock layer ECO left $markers router markers (see $report)"
   }
-  exit
+  link_pass_end
 }
 
-# Route the nets named in the check's markers again
-# They are routed without blockages, so that the partition ends clean even
-# where a trunk net must break the rule.
+# Route the other nets named in the check's markers again
+# Trunk nets stay fixed here, because without the holes and blockages of a
+# trunk pass the router takes them back down to M2 to M4 between their pins.
+# Marked leaf nets get blockages on M5 and M6 over their pins' extent.
 if {$pass eq "clean"} {
-  set marked [link_report_nets $::env(REPORTS_DIR)/5_clock_check_drc.rpt]
+  set trunk_names [dict create]
+  foreach net $::link_trunk_nets {
+    dict set trunk_names [$net getName] 1
+  }
+  set leaf_names [dict create]
+  foreach net $::link_leaf_nets {
+    dict set leaf_names [$net getName] 1
+  }
+  set marked [dict create]
+  foreach sources [link_report_markers $::env(REPORTS_DIR)/5_clock_check_drc.rpt] {
+    foreach source $sources {
+      if {![regexp {^net:(\S+)$} $source match name] || [dict exists $trunk_names $name]} {
+        continue
+      }
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set marked $name $net
+      }
+    }
+  }
+  set marked [dict values $marked]
   if {[llength $marked]} {
     set fixed [link_freeze_all_but $marked]
+    set obstructions {}
     foreach net $marked {
       odb::dbWire_destroy [$net getWire]
+      if {![dict exists $leaf_names [$net getName]]} {
+        continue
+      }
+      set boxes [link_pin_boxes $net]
+      set x0 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
+      set y0 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]
+      set x1 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]
+      set y1 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
+      foreach layer_name {M5 M6} {
+        lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer_name] \
+          [expr {$x0 - 4 * $row_height}] [expr {$y0 - 4 * $row_height}] \
+          [expr {$x1 + 4 * $row_height}] [expr {$y1 + 4 * $row_height}]]
+      }
     }
-    puts "Clock layer ECO: $fixed nets fixed, routing [llength $marked] nets named in markers again"
+    puts "Clock layer ECO: $fixed nets fixed, routing [llength $marked] nets named in markers again, [expr {[llength $obstructions] / 2}] of them leaf nets"
     set markers [link_route $::env(REPORTS_DIR)/5_clock_clean_drc.rpt]
+    foreach obstruction $obstructions {
+      odb::dbObstruction_destroy $obstruction
+    }
     link_freeze_all_but [$block getNets]
     set after [link_clock_rule_count $::link_trunk_nets $::link_leaf_nets]
     puts "Clock layer ECO: nets routed again with $markers markers, $after shapes break the clock layer rule"
   }
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
   orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-  exit
+  link_pass_end
 }
 
-# Share the trunk nets out among four trunk passes
-# Each hole below needs one M4 pitch and a half wire around its pin for the
-# via stack, and the buffers' input and output pins lie only 40 to 120 nm
-# apart, so the holes of two such pins would run into one another. Nets
-# with pins that close go to different passes where they can.
-set groups 4
+# List every pin of the trunk nets
 set separation [expr {2 * [[$tech findLayer M2] getSpacing]}]
 set margin [expr {[[$tech findLayer M4] getPitch] + [[$tech findLayer M4] getWidth] / 2}]
-set close [expr {2 * $margin + $separation}]
 set pins {}
 foreach net $::link_trunk_nets {
   foreach box [link_pin_boxes $net] {
@@ -303,60 +352,140 @@ foreach net $::link_trunk_nets {
   }
 }
 set pins [lsort -integer -index 0 $pins]
-set neighbours [dict create]
-foreach net $::link_trunk_nets {
-  dict set neighbours [$net getName] {}
-}
-for {set i 0} {$i < [llength $pins]} {incr i} {
-  lassign [lindex $pins $i] px0 py0 px1 py1 pname
-  for {set j [expr {$i + 1}]} {$j < [llength $pins]} {incr j} {
-    lassign [lindex $pins $j] qx0 qy0 qx1 qy1 qname
-    if {$qx0 >= $px1 + $close} {
-      break
-    }
-    if {$qname eq $pname || max($qx0 - $px1, $px0 - $qx1, $qy0 - $py1, $py0 - $qy1) >= $close} {
-      continue
-    }
-    dict lappend neighbours $pname $qname
-    dict lappend neighbours $qname $pname
+
+# Share the trunk nets out among four trunk passes
+# Each hole below needs one M4 pitch and a half wire around its pin for the
+# via stack, and the buffers' input and output pins lie only 40 to 120 nm
+# apart, so the holes of two such pins would run into one another. Nets
+# with pins that close go to different passes where they can.
+set groups 4
+if {$pass eq "trunk"} {
+  set group $::env(LINK_CLOCK_ECO_GROUP)
+  set close [expr {2 * $margin + $separation}]
+  set neighbours [dict create]
+  foreach net $::link_trunk_nets {
+    dict set neighbours [$net getName] {}
   }
-}
-set order [lsort -command {apply {{a b} {
-  set degree_a [llength [dict get $::neighbours $a]]
-  set degree_b [llength [dict get $::neighbours $b]]
-  expr {$degree_a != $degree_b ? $degree_b - $degree_a : [string compare $a $b]}
-}}} [dict keys $neighbours]]
-set group_of [dict create]
-foreach name $order {
-  set conflicts [lrepeat $groups 0]
-  foreach other [dict get $neighbours $name] {
-    if {[dict exists $group_of $other]} {
-      lset conflicts [dict get $group_of $other] [expr {[lindex $conflicts [dict get $group_of $other]] + 1}]
+  for {set i 0} {$i < [llength $pins]} {incr i} {
+    lassign [lindex $pins $i] px0 py0 px1 py1 pname
+    for {set j [expr {$i + 1}]} {$j < [llength $pins]} {incr j} {
+      lassign [lindex $pins $j] qx0 qy0 qx1 qy1 qname
+      if {$qx0 >= $px1 + $close} {
+        break
+      }
+      if {$qname eq $pname || max($qx0 - $px1, $px0 - $qx1, $qy0 - $py1, $py0 - $qy1) >= $close} {
+        continue
+      }
+      dict lappend neighbours $pname $qname
+      dict lappend neighbours $qname $pname
     }
   }
-  set best 0
-  for {set group 1} {$group < $groups} {incr group} {
-    if {[lindex $conflicts $group] < [lindex $conflicts $best]} {
-      set best $group
+  set order [lsort -command {apply {{a b} {
+    set degree_a [llength [dict get $::neighbours $a]]
+    set degree_b [llength [dict get $::neighbours $b]]
+    expr {$degree_a != $degree_b ? $degree_b - $degree_a : [string compare $a $b]}
+  }}} [dict keys $neighbours]]
+  set group_of [dict create]
+  foreach name $order {
+    set conflicts [lrepeat $groups 0]
+    foreach other [dict get $neighbours $name] {
+      if {[dict exists $group_of $other]} {
+        lset conflicts [dict get $group_of $other] [expr {[lindex $conflicts [dict get $group_of $other]] + 1}]
+      }
+    }
+    set best 0
+    for {set index 1} {$index < $groups} {incr index} {
+      if {[lindex $conflicts $index] < [lindex $conflicts $best]} {
+        set best $index
+      }
+    }
+    dict set group_of $name $best
+  }
+  set group_names [dict create]
+  foreach net $::link_trunk_nets {
+    if {[dict get $group_of [$net getName]] == $group} {
+      dict set group_names [$net getName] 1
     }
   }
-  dict set group_of $name $best
 }
 
-# Take the nets of this pass
-set group $::env(LINK_CLOCK_ECO_GROUP)
-set group_nets {}
-set group_names [dict create]
-foreach net $::link_trunk_nets {
-  if {[dict get $group_of [$net getName]] == $group} {
-    lappend group_nets $net
-    dict set group_names [$net getName] 1
+# Take the trunk nets that the four passes left wrong
+# These are the nets that break the rule, and those in the check's markers
+# that name no signal or leaf net, since the clean pass routes only those
+# and no pass routes a supply net. A round takes only nets whose pins lie two
+# windows apart, so that no hole is cut back, and leaves the rest to the
+# next round after a new check. Nets with the most shapes over the rule go
+# first, because a net that only meets others in markers would otherwise win
+# every round by name and hold back a breaking neighbour for good.
+set reach [expr {2 * $row_height + $separation}]
+if {$pass eq "repair"} {
+  set group $::env(LINK_CLOCK_ECO_GROUP)
+  set candidates [link_clock_rule_breaks $::link_trunk_nets {}]
+  set trunk_names [dict create]
+  foreach net $::link_trunk_nets {
+    dict set trunk_names [$net getName] 1
   }
+  foreach sources [link_report_markers $::env(REPORTS_DIR)/5_clock_check_drc.rpt] {
+    set names {}
+    set others 0
+    foreach source $sources {
+      if {![regexp {^net:(\S+)$} $source match name]} {
+        continue
+      }
+      if {[dict exists $trunk_names $name]} {
+        lappend names $name
+      } elseif {[$block findNet $name] ne "NULL" && ![[$block findNet $name] isSpecial]} {
+        set others 1
+      }
+    }
+    if {!$others} {
+      foreach name $names {
+        if {![dict exists $candidates $name]} {
+          dict set candidates $name 0
+        }
+      }
+    }
+  }
+  set pin_boxes [dict create]
+  foreach pin $pins {
+    dict lappend pin_boxes [lindex $pin 4] [lrange $pin 0 3]
+  }
+  set group_names [dict create]
+  set taken {}
+  set order [lsort -integer -decreasing -stride 2 -index 1 [lsort -stride 2 -index 0 $candidates]]
+  foreach {name shapes} $order {
+    set apart 1
+    foreach box [dict get $pin_boxes $name] {
+      lassign $box px0 py0 px1 py1
+      foreach other $taken {
+        lassign $other qx0 qy0 qx1 qy1
+        if {max($qx0 - $px1, $px0 - $qx1, $qy0 - $py1, $py0 - $qy1) < $reach} {
+          set apart 0
+        }
+      }
+    }
+    if {$apart} {
+      dict set group_names $name 1
+      lappend taken {*}[dict get $pin_boxes $name]
+    }
+  }
+  puts "Clock layer ECO: [dict size $candidates] trunk nets break the rule or meet no signal or leaf net in markers, [dict size $group_names] of them in repair round $group"
+  set group repair_$group
 }
 
 # Take the wires off the nets of this pass
 # The trunk nets of later passes keep their old wires until their own pass,
 # fixed like every other net.
+set group_nets {}
+foreach net $::link_trunk_nets {
+  if {[dict exists $group_names [$net getName]]} {
+    lappend group_nets $net
+  }
+}
+if {[llength $group_nets] == 0} {
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  link_pass_end
+}
 foreach net $group_nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -378,7 +507,6 @@ foreach pin $pins {
 }
 set pins $group_pins
 set holes {}
-set reach [expr {2 * $row_height + $separation}]
 for {set i 0} {$i < [llength $pins]} {incr i} {
   lassign [lindex $pins $i] px0 py0 px1 py1 pname
   set hx0 [expr {$px0 - $row_height}]
@@ -413,11 +541,11 @@ for {set i 0} {$i < [llength $pins]} {incr i} {
   lappend holes [list $hx0 $hy0 $hx1 $hy1]
 }
 
-# Ring every hole with a blockage
-# A trunk wire that leaves its hole below M5 must cross the ring, and the
-# router treats that as a short. Blockages over the whole die instead of
-# rings made one polygon with every hole in it, which took the router past
-# 8 GB.
+# Block M2 to M4 everywhere but in the holes
+# A trunk wire below M5 outside its holes then shorts with a blockage. The
+# blockage is laid in tiles of eight rows, each with the holes cut out,
+# because one blockage over the die with every hole cut out made the
+# router's checks merge it into one polygon and pass 8 GB.
 proc link_subtract {pieces cut} {
   lassign $cut cx0 cy0 cx1 cy1
   set result {}
@@ -444,26 +572,32 @@ proc link_subtract {pieces cut} {
   }
   return $result
 }
-set ring [expr {2 * $separation}]
-set holes [lsort -integer -index 0 $holes]
-set blockages {}
+set die [$block getDieArea]
+set tile [expr {8 * $row_height}]
+set columns [expr {([$die xMax] - [$die xMin] + $tile - 1) / $tile}]
+set tile_rows [expr {([$die yMax] - [$die yMin] + $tile - 1) / $tile}]
+set tile_holes [dict create]
 foreach hole $holes {
   lassign $hole hx0 hy0 hx1 hy1
-  set pieces [list \
-    [list [expr {$hx0 - $ring}] [expr {$hy0 - $ring}] [expr {$hx1 + $ring}] $hy0] \
-    [list [expr {$hx0 - $ring}] $hy1 [expr {$hx1 + $ring}] [expr {$hy1 + $ring}]] \
-    [list [expr {$hx0 - $ring}] $hy0 $hx0 $hy1] \
-    [list $hx1 $hy0 [expr {$hx1 + $ring}] $hy1]]
-  foreach other $holes {
-    if {[lindex $other 0] >= $hx1 + $ring} {
-      break
+  for {set column [expr {max(0, ($hx0 - [$die xMin]) / $tile)}]} {$column <= min($columns - 1, ($hx1 - [$die xMin]) / $tile)} {incr column} {
+    for {set tile_row [expr {max(0, ($hy0 - [$die yMin]) / $tile)}]} {$tile_row <= min($tile_rows - 1, ($hy1 - [$die yMin]) / $tile)} {incr tile_row} {
+      dict lappend tile_holes "$column $tile_row" $hole
     }
-    if {[lindex $other 2] <= $hx0 - $ring || [lindex $other 1] >= $hy1 + $ring || [lindex $other 3] <= $hy0 - $ring} {
-      continue
-    }
-    set pieces [link_subtract $pieces $other]
   }
-  lappend blockages {*}$pieces
+}
+set blockages {}
+for {set column 0} {$column < $columns} {incr column} {
+  for {set tile_row 0} {$tile_row < $tile_rows} {incr tile_row} {
+    set x0 [expr {[$die xMin] + $column * $tile}]
+    set y0 [expr {[$die yMin] + $tile_row * $tile}]
+    set pieces [list [list $x0 $y0 [expr {min([$die xMax], $x0 + $tile)}] [expr {min([$die yMax], $y0 + $tile)}]]]
+    if {[dict exists $tile_holes "$column $tile_row"]} {
+      foreach hole [dict get $tile_holes "$column $tile_row"] {
+        set pieces [link_subtract $pieces $hole]
+      }
+    }
+    lappend blockages {*}$pieces
+  }
 }
 set obstructions {}
 foreach layer_name {M2 M3 M4} {
@@ -479,7 +613,7 @@ puts "Clock layer ECO: [llength $holes] trunk pin holes, [llength $obstructions]
 # stacks at the pins need M2 to M4 and the tracks of M3 and M5 never line
 # up, so a trunk net held to M5 and M6 has no path to its pins.
 set fixed [link_freeze_all_but $group_nets]
-puts "Clock layer ECO: $fixed nets fixed, routing [llength $group_nets] trunk nets in pass $group of $groups"
+puts "Clock layer ECO: $fixed nets fixed, routing [llength $group_nets] trunk nets in pass $group"
 set_routing_layers -signal $signal_range -clock $signal_range
 set markers [link_route $::env(REPORTS_DIR)/5_clock_trunk_${group}_drc.rpt]
 
@@ -490,5 +624,7 @@ foreach obstruction $obstructions {
 link_freeze_all_but [$block getNets]
 set_routing_layers -signal $signal_range -clock $clock_range
 set after [link_clock_rule_count $::link_trunk_nets $::link_leaf_nets]
-puts "Clock layer ECO: trunk pass $group routed with $markers markers, blockages included, $after shapes break the clock layer rule"
+set own [link_clock_rule_count $group_nets {}]
+puts "Clock layer ECO: trunk pass $group routed with $markers markers, blockages included, $after shapes break the clock layer rule, $own of them on the nets of the pass"
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+link_pass_end
