@@ -27,9 +27,15 @@ streamed out with the partitions' GDS and run through `make signoff` (run
 router left 2 markers, and `signoff run` of the top gives SIGNOFF FAIL with
 22 checks passed, DRC, LVS, taps and IR at the bumps among them, and
 routing, slack (setup -452.8 ps at SS, hold -58.8 ps at FF), clocks,
-electrical and the record open. The figures below come from the runs named
-beside them (records in `runs/`); the top's figures come from that run
-unless a row says otherwise.
+electrical and the record open. A new layout of the top, with the
+two-cycle release drain, clock gates at the leaves, repair after the tree
+and at global route, and each partition's scan ports beside its link ports
+(runs 2026-12-25-top-clock-gates and 2026-12-26-top-pins-cfg, flow at
+commit 14186d6), reaches global route with 15 failing endpoints instead of
+the old run's 1,814 at sign-off; its detailed route had not ended at commit
+a7c6d74, so it has no routed figure yet. The figures below come from the
+runs named beside them (records in `runs/`); the top's routed figures come
+from run 2026-12-25-top-routed unless a row says otherwise.
 
 ## Targets and results
 
@@ -70,8 +76,8 @@ unless a row says otherwise.
 | channels between partitions | at most 12 um | 10.2 um (floorplan from the partition's abstract) | 2026-12-25-top-ir-partition |
 | top setup after placement repair | slack 0 | -19.35 ps (TNS -237 ps) | 2026-12-25-top-release-box |
 | top ports to their registers (`make port-distance`) | limits from the port budgets | every interface within; grant ready inputs 294 um of 450 | 2026-12-25-top-release-box |
-| top setup and hold after the clock tree | slack 0 | setup -183.0 ps, no setup repair; hold -59.4 ps after 3,830 hold buffers | 2026-12-25-top-routed |
-| top global route | no overflow | 0 overflow, 15.3% of resources; guides M2 225 mm, M4 394 mm, M6 146 mm | 2026-12-25-top-routed |
+| top setup and hold after the clock tree | slack 0 | setup -43.4 ps after repair (TNS -0.48 ns); hold -2.7 ps at FF at one scan input | 2026-12-26-top-pins-cfg |
+| top global route | no overflow | 0 overflow, 14.20% of resources; guides M2 208 mm, M4 358 mm, M6 136 mm; 15 failing endpoints on placement parasitics, worst -66.8 ps | 2026-12-26-top-pins-cfg |
 | top detailed route | clean | 2 markers after 49 passes (29,589 after pass 0, 825 after pass 3, 2 from pass 9): one M6 wire at the west edge of `u_link2` | 2026-12-25-top-routed |
 | top static IR drop at the floorplan, partition abstract and 58.9 mW per partition (estimate) | 2.0% per rail (top share of 3%) | VDD 1.27%, VSS 1.23% | 2026-12-25-top-ir-partition |
 | top static IR drop at the bumps (signoff ir, partitions at 59.2 mW of their own run) | 2.0% per rail | VDD 1.58%, VSS 1.49% | 2026-12-25-top-routed |
@@ -95,8 +101,8 @@ through global placement with its checks (unconstrained endpoints and
 unmatched constraints in each mode, macro legality, supplies), the floorplan
 and scan check against the planned floorplan and its bad cases, and `signoff
 run --early` on the placed partition and on the top's netlist. From a clean
-clone with an empty `HOME` it took 13 minutes 51 seconds on 11 cores at
-commit 083e4ac, and passed.
+clone with an empty `HOME` it took 13 minutes 45 seconds on 7 cores at
+commit a7c6d74, and passed.
 
 `make signoff` builds both levels to GDS and their hand-off views (`make
 views`: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC), runs
@@ -178,11 +184,16 @@ Open:
 - `clk_core` skew through the hierarchy: 108.7 ps at SS against 100 (91.4
   TT, 90.5 FF); insertion 549.0 ps at SS passes, while the flow's estimate
   at the tree read 607.2 ps.
-- The clock-layer rule: 1,041 shapes in the partition under the pin window
-  (trunk nets that never climb to M5, and stacks that land beyond the pin),
-  and 1,850 at the routed top. Rerouting the trunk nets alone with M1 to M4
-  blocked outside the pin windows, as an ECO stage, is being tried and has
-  not landed.
+- The clock-layer rule: 1,041 shapes in the signed-off partition under the
+  pin window (trunk nets that never climb to M5, and stacks that land beyond
+  the pin), and 1,850 at the routed top. `flow/common/clock_layer_eco.tcl`
+  routes the partition's clock nets again on its routed database, with M2 to
+  M4 blocked outside the pin windows: on a copy of the signed-off partition
+  the rule reads 0, with setup 15.0 ps and hold 4.8 ps, but the router leaves
+  2 markers (an M5 short at the output of clock gate `_39671_` and an M3
+  spacing to VSS), so its verify pass fails and the script is not yet part
+  of `make link-eco` (run 2026-12-25-link-clock-eco). The same method has not
+  been tried at the top.
 - `make signoff` has run to its verdict lines on a build that already held
   both layouts, not yet from a clean checkout.
 - Scan chains: the top's stitching leaves the RTL's tie on a dangling net
