@@ -31,9 +31,9 @@ electrical and the record open. A new layout of the top, with the
 two-cycle release drain, clock gates at the leaves, repair after the tree
 and at global route, and each partition's scan ports beside its link ports
 (runs 2026-12-25-top-clock-gates and 2026-12-26-top-pins-cfg, flow at
-commit 14186d6), reaches global route with 15 failing endpoints instead of
-the old run's 1,814 at sign-off; its detailed route had not ended at commit
-a7c6d74, so it has no routed figure yet. The figures below come from the
+commit 14186d6), reaches global route with 15 failing endpoints on
+placement parasitics, worst -66.8 ps; its detailed route had not ended at
+commit a7c6d74, so it has no routed figure yet. The figures below come from the
 runs named beside them (records in `runs/`); the top's routed figures come
 from run 2026-12-25-top-routed unless a row says otherwise.
 
