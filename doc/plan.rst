@@ -672,6 +672,20 @@ The partitions' own tree, 213 to 298 ps after their pins once derated, then
 sets the largest arrival: 607 ps, with a spread of 96.5 ps (run
 2026-12-25-top-release-box, same estimate). Meeting 600 ps needs the
 partition pins before 302 ps.
+
+The builder hangs each of the top's clock gates on a tree of three buffers
+of its own and clocks the gate that much earlier than its registers, which
+cost every path into a gate's enable about 167 ps. After the trunk is built,
+each ``clk_core`` gate whose registers lie within 60 um therefore drives them
+directly (ICGx2 up to eight registers, ICGx4 above), and delay buffers ahead
+of the gate give its registers back the arrival that the builder gave them.
+A gate then leads its registers by 24 to 51 ps (run
+2026-12-25-top-clock-gates). With the scan ports of each partition at its
+link edge, the top's registers span 504.8 to 599.2 ps, and the spread over
+both levels is 102.2 ps with the largest arrival at 607.0 ps (run
+2026-12-26-top-pins-cfg, same estimate). The largest regions, the counts in
+the spine's middle and the west column, spread 83 and 89 ps inside their
+own trees.
 Each partition is hardened with its own tree, and the top sees it through the
 partition's timing view, whose clock arcs include that tree. The trunk routes
 on M5 and M6, because M7 leaves only minimum-width wires between its reserved
