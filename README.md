@@ -115,8 +115,8 @@ hours and runs outside CI. It ran to its verdict lines in run
 Other targets: `make model` (the three Murphi models, outside CI), the
 partition stages `make link-synth` to `make link-route`, `make link-eco`,
 `make link-views`, the top stages `make top-synth`, `make top-floorplan`,
-`make top-place`, `make top-cts`, `make top-grt`, `make top-route` and
-`make top-gds`,
+`make top-place`, `make top-cts`, `make top-grt`, `make top-route`,
+`make top-eco` (repair and reroute on the routed top) and `make top-gds`,
 `make scripts-tests` (the bad cases of the own checks), `make pin-orders`
 (the pin orders in `doc/pins`), `make port-distance` (each top port's
 distance to its registers), `make top-paths` (the failing setup paths of a
