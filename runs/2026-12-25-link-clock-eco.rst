@@ -151,6 +151,95 @@ verify             by hand          129 s       7.5 GB
 
 The make run took 4,985 s (83 minutes) for the clock passes.
 
+Last two markers
+----------------
+
+The short lies where the router has almost no room. The gate's output pin
+(x 71.673 to 71.748 um) sits between the ``VSS`` and ``VDD`` stripes on M5
+(x 71.520 to 71.640 and 71.712 to 71.832 um), so a via stack up to M5 fits
+only on the track at x 71.436 to the west or 71.916 to the east.
+``clknet_leaf_45_clk_core``, a trunk net here because it feeds only clock
+gates, held a fixed M5 wire on the 71.916 track from y 15.65 to 17.98 um,
+right across the gate, and its own via stack on the 71.436 track. Each round
+that routed ``_21118_`` alone had no legal track for its stack and ended on
+a short. The spacing is similar: pin A of ``clkbuf_1_1__f__21128_`` lies
+under the ``VSS`` stripe, and the net's via at y 15.705 um came 15 nm from
+the M3 of the supply's own via stack. The router reported no marker for it
+in the repair rounds, and only the full check found it.
+
+Two repair rules were tried first, each on a copy of the database that
+verify last read, and both were dropped. Routing every candidate and the
+trunk nets near the markers in one round, with their holes merged, left 0
+markers but 7 shapes over the rule, because ``_21118_`` ran on M4 from its
+buffer to its gate through the holes of the other nets. Routing all
+candidates in one round with the holes cut back left 0 markers and 3
+shapes, with nets again running through a neighbour's hole.
+
+The repair rounds now take from each marker between two trunk nets only the
+net whose nearest pin lies farther from the marker, here
+``clknet_leaf_45_clk_core``, and keep the other. A marker against a supply
+net gets a blockage on its layer over the marker grown by one pitch, for
+the round that routes its net. Both rounds below were chosen by the script
+from the check before them.
+
+========== ============================= ==========================================
+pass       nets routed                   result
+========== ============================= ==========================================
+repair 7   ``clknet_0__21128_``          supply spacing gone, a short on M4 with
+                                         ``u_queue_state.u_table.write_data[37]``
+check      every net                     0 shapes, 2 markers
+repair 8   ``clknet_leaf_45_clk_core``   0 markers, south branch now on M5 at
+                                         x 72.060 and 72.156 um
+check      every net                     0 shapes, 1 marker
+clean      ``write_data[37]``            0 markers
+repair 9   none                          database written again
+verify     every net                     0 shapes, 0 router markers
+========== ============================= ==========================================
+
+The first verify after clean was stopped by the monitor at the 10 GB limit.
+Each router run writes the access points of every block pin again beside
+the old ones, so their number
+doubled with each pass: 1,468,416 on the 241 pins before repair 7 and
+5,873,664 after repair 8, all copies of one point per pin. The database went
+from 142 MB to 688 MB over the three routing passes. Each pass now drops the
+repeated access points after loading, and repair 9, which had nothing to
+route, wrote the database back at 172 MB. Repair 7 to clean ran before this
+change, and repair 9 and verify with it.
+
+============================================= =========== ===========
+figure                                        before      after
+============================================= =========== ===========
+clock-layer rule (``make manufacturability``) 0           0
+router markers, full check                    2           0
+setup at SS, worst slack                      15.0 ps     15.0 ps
+hold at FF, worst slack                       4.8 ps      4.8 ps
+``clk_core`` insertion at SS, rise (ps)       206.4-317.1 206.4-317.1
+============================================= =========== ===========
+
+================== =========== ===========
+pass               wall time   peak memory
+================== =========== ===========
+repair 7           444 s       7.8 GB
+check              126 s       8.0 GB
+repair 8           170 s       8.3 GB
+check              133 s       8.8 GB
+clean              149 s       9.2 GB
+repair 9           85 s        6.5 GB
+verify             136 s       8.4 GB
+================== =========== ===========
+
+The verify pass ended as follows::
+
+    Clock layer ECO: 0 shapes break the clock layer rule, 0 router markers
+    Clock layer ECO: verify pass took 134 s, peak memory 8.4 GB
+
+The peaks in the table are from a process monitor sampling every 2 seconds,
+in the same units as the script's own lines, at 4 threads on CPUs 8 to 11. The rule was read with ``make
+manufacturability`` on the database that verify read, with the top copy of
+the earlier runs, which is not placed, so the make still fails on the top's
+two faults. Setup and hold were read on RCX parasitics as before, and
+neither moved by 0.1 ps.
+
 Verify's failure
 ----------------
 
@@ -172,9 +261,10 @@ Not run
 -------
 
 ``make link-eco`` has not run end to end with the final script and recipe.
-The last repair changes (a check before each round, supply nets on the clock
-side, nets over the rule first) were run by hand on the make run's database,
-and ``route_eco.tcl`` did not run within 10 GB. The partition is not clean:
-the rule reads 0 but the router still marks 2 places, so verify fails. The
-verify pass fails on router markers only and does not check the rule itself.
-The database was not signed off, and the top was not timed with it.
+The repair changes were run by hand, round by round, on a copy of the
+database of the earlier hand-run rounds, and not from the four trunk
+passes. ``route_eco.tcl`` did not run within 10 GB. The rule for nets that
+pass by has no rotation, so a net whose new route fails again would be
+taken again in the next round. The verify pass fails on router markers only
+and does not check the rule itself. The database was not signed off, and
+the top was not timed with it.

@@ -7,6 +7,25 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
+# Drop repeated access points of the partition's pins
+# Each router run writes the access points of every block pin again beside
+# the old ones, so their number doubles with each pass. After one sequence
+# of passes the database held about 25,000 copies of each, and the verify
+# pass went past 10 GB.
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    set seen [dict create]
+    foreach access [$bpin getAccessPoints] {
+      set key "[$access getPoint] [[$access getLayer] getName]"
+      if {[dict exists $seen $key]} {
+        odb::dbAccessPoint_destroy $access
+      } else {
+        dict set seen $key 1
+      }
+    }
+  }
+}
+
 # Tell trunk nets from leaf nets
 source $::env(LINK_COMMON)/clock_layers.tcl
 set signal_range "[[$tech findRoutingLayer [$block getMinRoutingLayer]] getName]-[[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]"
@@ -194,16 +213,20 @@ proc link_route {report} {
   return $markers
 }
 
-# Read the sources of each marker in a router report
+# Read the sources, box and layer of each marker in a router report
 proc link_report_markers {report} {
   set markers {}
   if {![file readable $report]} {
     return {}
   }
+  set microns [[ord::get_db_block] getDbUnitsPerMicron]
   set stream [open $report]
   foreach line [split [read $stream] "\n"] {
     if {[regexp {^\s*srcs:(.*)$} $line match sources]} {
-      lappend markers [regexp -all -inline {\S+} $sources]
+      lappend markers [list [regexp -all -inline {\S+} $sources] {} {}]
+    } elseif {[llength $markers] && [regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line match x0 y0 x1 y1 layer_name]} {
+      set box [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $microns)}}]
+      lset markers end [list [lindex $markers end 0] $box $layer_name]
     }
   }
   close $stream
@@ -297,8 +320,8 @@ if {$pass eq "clean"} {
     dict set leaf_names [$net getName] 1
   }
   set marked [dict create]
-  foreach sources [link_report_markers $::env(REPORTS_DIR)/5_clock_check_drc.rpt] {
-    foreach source $sources {
+  foreach marker [link_report_markers $::env(REPORTS_DIR)/5_clock_check_drc.rpt] {
+    foreach source [lindex $marker 0] {
       if {![regexp {^net:(\S+)$} $source match name] || [dict exists $trunk_names $name]} {
         continue
       }
@@ -418,6 +441,7 @@ if {$pass eq "trunk"} {
 # first, because a net that only meets others in markers would otherwise win
 # every round by name and hold back a breaking neighbour for good.
 set reach [expr {2 * $row_height + $separation}]
+set keep_outs {}
 if {$pass eq "repair"} {
   set group $::env(LINK_CLOCK_ECO_GROUP)
   set candidates [link_clock_rule_breaks $::link_trunk_nets {}]
@@ -425,31 +449,67 @@ if {$pass eq "repair"} {
   foreach net $::link_trunk_nets {
     dict set trunk_names [$net getName] 1
   }
-  foreach sources [link_report_markers $::env(REPORTS_DIR)/5_clock_check_drc.rpt] {
-    set names {}
-    set others 0
-    foreach source $sources {
-      if {![regexp {^net:(\S+)$} $source match name]} {
-        continue
-      }
-      if {[dict exists $trunk_names $name]} {
-        lappend names $name
-      } elseif {[$block findNet $name] ne "NULL" && ![[$block findNet $name] isSpecial]} {
-        set others 1
-      }
-    }
-    if {!$others} {
-      foreach name $names {
-        if {![dict exists $candidates $name]} {
-          dict set candidates $name 0
-        }
-      }
-    }
-  }
   set pin_boxes [dict create]
   foreach pin $pins {
     dict lappend pin_boxes [lindex $pin 4] [lrange $pin 0 3]
   }
+
+  # Take from each marker the trunk net that passes by
+  # Of two trunk nets in one marker, the one whose nearest pin lies farther
+  # from it is routed again and the other keeps its wire. A net with its pin
+  # at the marker has only the few tracks beside that pin for its via stack,
+  # and routed again there among the other's fixed wire it ended on a short
+  # with it in every round.
+  foreach marker [link_report_markers $::env(REPORTS_DIR)/5_clock_check_drc.rpt] {
+    lassign $marker sources box layer_name
+    set names {}
+    set others 0
+    set supply 0
+    foreach source $sources {
+      if {![regexp {^net:(\S+)$} $source match name]} {
+        continue
+      }
+      set net [$block findNet $name]
+      if {[dict exists $trunk_names $name]} {
+        lappend names $name
+      } elseif {$net ne "NULL" && [$net isSpecial]} {
+        set supply 1
+      } elseif {$net ne "NULL"} {
+        set others 1
+      }
+    }
+    if {$others || [llength $names] == 0} {
+      continue
+    }
+    if {[llength $names] > 1 && [llength $box] == 4} {
+      lassign $box mx0 my0 mx1 my1
+      set farthest -1
+      foreach name [lsort -unique $names] {
+        set nearest ""
+        foreach pin_box [dict get $pin_boxes $name] {
+          lassign $pin_box px0 py0 px1 py1
+          set distance [expr {max($mx0 - $px1, $px0 - $mx1, $my0 - $py1, $py0 - $my1, 0)}]
+          if {$nearest eq "" || $distance < $nearest} {
+            set nearest $distance
+          }
+        }
+        if {$nearest > $farthest} {
+          set farthest $nearest
+          set names [list $name]
+        }
+      }
+    }
+    foreach name $names {
+      dict incr candidates $name 0
+    }
+    if {$supply && [llength $box] == 4} {
+      foreach name $names {
+        lappend keep_outs [list $name $layer_name $box]
+      }
+    }
+  }
+
+  # Pick the nets of this round
   set group_names [dict create]
   set taken {}
   set order [lsort -integer -decreasing -stride 2 -index 1 [lsort -stride 2 -index 0 $candidates]]
@@ -469,7 +529,10 @@ if {$pass eq "repair"} {
       lappend taken {*}[dict get $pin_boxes $name]
     }
   }
-  puts "Clock layer ECO: [dict size $candidates] trunk nets break the rule or meet no signal or leaf net in markers, [dict size $group_names] of them in repair round $group"
+  set keep_outs [lmap keep_out $keep_outs {
+    expr {[dict exists $group_names [lindex $keep_out 0]] ? [lrange $keep_out 1 2] : [continue]}
+  }]
+  puts "Clock layer ECO: [dict size $candidates] trunk nets break the rule or pass by another in markers, [dict size $group_names] of them in repair round $group: [lsort [dict keys $group_names]]"
   set group repair_$group
 }
 
@@ -607,6 +670,20 @@ foreach layer_name {M2 M3 M4} {
   }
 }
 puts "Clock layer ECO: [llength $holes] trunk pin holes, [llength $obstructions] blockages on M2-M4"
+
+# Block the space around supply shapes named in markers
+# The router routes the net of such a marker back into the same spacing
+# error, which only the full check reports, so the marker's box grown by one
+# pitch is blocked on its layer for the round.
+foreach keep_out $keep_outs {
+  lassign $keep_out layer_name box
+  set layer [$tech findLayer $layer_name]
+  set pitch [$layer getPitch]
+  lassign $box x0 y0 x1 y1
+  lappend obstructions [odb::dbObstruction_create $block $layer \
+    [expr {$x0 - $pitch}] [expr {$y0 - $pitch}] [expr {$x1 + $pitch}] [expr {$y1 + $pitch}]]
+  puts "Clock layer ECO: blockage on $layer_name at [expr {$x0 - $pitch}] [expr {$y0 - $pitch}] [expr {$x1 + $pitch}] [expr {$y1 + $pitch}] next to a supply shape"
+}
 
 # Route the trunk nets of the pass again, the rest fixed
 # The clock range takes the signal range for the pass, because the via
