@@ -189,11 +189,10 @@ Open:
   the pin), and 1,850 at the routed top. `flow/common/clock_layer_eco.tcl`
   routes the partition's clock nets again on its routed database, with M2 to
   M4 blocked outside the pin windows: on a copy of the signed-off partition
-  the rule reads 0, with setup 15.0 ps and hold 4.8 ps, but the router leaves
-  2 markers (an M5 short at the output of clock gate `_39671_` and an M3
-  spacing to VSS), so its verify pass fails and the script is not yet part
-  of `make link-eco` (run 2026-12-25-link-clock-eco). The same method has not
-  been tried at the top.
+  the rule reads 0 with 0 router markers, setup 15.0 ps and hold 4.8 ps (run
+  2026-12-25-link-clock-eco). Its passes were run by hand, round by round;
+  the script is not yet part of `make link-eco`, the database is not signed
+  off, and the same method has not been tried at the top.
 - `make signoff` has run to its verdict lines on a build that already held
   both layouts, not yet from a clean checkout.
 - Scan chains: the top's stitching leaves the RTL's tie on a dangling net
