@@ -67,3 +67,25 @@ its table, so the total count of hold buffers is not given here.
 The detailed route of run 2026-12-25-top-clock-gates was stopped in its
 first pass (41,815 markers after pass 0, against 29,589 in run
 2026-12-25-top-routed) to route this placement instead.
+
+Detailed route
+--------------
+
+``make top-gds`` started the detailed route of this placement at 00:16 on
+CPUs 0-7 (8 threads, 18.1 GB at its peak so far), with the router now
+stopped after 24 passes and the ECO stage to follow. Markers after each
+pass, against run 2026-12-25-top-routed:
+
+============ ========================================================================
+run          markers after passes 0, 1, 2, ...
+============ ========================================================================
+this run     41,365; 11,684; 9,928; 2,652; 1,014; 531; 295; 188; 146; 112; 93; 69;
+             58; 46; 46; 46 (pass 15, at 03:50)
+top-routed   29,589; 8,142; 6,853; 825; 168; 56; 22; 19; 19; 2; 2; 2 ...
+============ ========================================================================
+
+Passes 0 and 1 took about 30 and 40 minutes, against 14 and 22 in the
+earlier run, and the count fell more slowly. Where the extra markers lie
+was not read: the router writes its report only at its end. The route, the
+ECO, the final report and sign-off of this layout had not ended when these
+figures were committed.
