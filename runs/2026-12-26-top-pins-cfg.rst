@@ -84,8 +84,9 @@ this run     41,365; 11,684; 9,928; 2,652; 1,014; 531; 295; 188; 146; 112; 93; 6
 top-routed   29,589; 8,142; 6,853; 825; 168; 56; 22; 19; 19; 2; 2; 2 ...
 ============ ========================================================================
 
-Passes 0 and 1 took about 30 and 40 minutes, against 14 and 22 in the
-earlier run, and the count fell more slowly. Where the extra markers lie
+Passes 0 and 1 took 32 and 45 minutes, as in the earlier run (31 and 42),
+but the count fell more slowly, and passes 2 to 5 took 29, 24, 15 and 10
+minutes (21, 14, 6 and 2 before). Where the extra markers lie
 was not read: the router writes its report only at its end. The route, the
 ECO, the final report and sign-off of this layout had not ended when these
 figures were committed.
