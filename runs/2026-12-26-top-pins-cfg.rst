@@ -86,7 +86,27 @@ top-routed   29,589; 8,142; 6,853; 825; 168; 56; 22; 19; 19; 2; 2; 2 ...
 
 Passes 0 and 1 took 32 and 45 minutes, as in the earlier run (31 and 42),
 but the count fell more slowly, and passes 2 to 5 took 29, 24, 15 and 10
-minutes (21, 14, 6 and 2 before). Where the extra markers lie
-was not read: the router writes its report only at its end. The route, the
-ECO, the final report and sign-off of this layout had not ended when these
-figures were committed.
+minutes (21, 14, 6 and 2 before). After pass 15 the markers were 38 M2
+spacings, 3 M3 spacings and 5 shorts (4 on M2, 1 on M4). The router then
+started its first stubborn-tiles pass and was killed for memory at 03:58:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 16th stubborn tiles iteration.
+       Completing 10% with 46 violations.
+       elapsed time = 00:06:33, memory = 17292.61 (MB).
+       Completing 20% with 46 violations.
+       elapsed time = 00:13:17, memory = 27891.53 (MB).
+       Completing 30% with 46 violations.
+       elapsed time = 00:18:29, memory = 38714.38 (MB).
+   Command terminated by signal 9
+   Elapsed time: 3:45:37 ... Peak memory: 48972544KB.
+
+The kernel's log names the router alone (48.97 GB resident) on a 47 GB
+machine; the other work then running (CI on CPUs 8-14 and a partition ECO
+pass) held well under 10 GB. The run left no routed database, since the
+router writes it only at its end. The router now stops after pass 14
+(``DETAILED_ROUTE_END_ITERATION = 15`` in the top's configuration), before
+its stubborn-tiles passes, and the ECO stage takes the markers that remain.
+Where the extra markers of the early passes lie, against the earlier run,
+was not read.

@@ -101,11 +101,13 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_global_route.tcl
 export SKIP_INCREMENTAL_REPAIR = 0
 
 # Detailed routing
-# The router stops after 24 passes and the ECO below routes the nets that
-# still carry markers. Run to its end, it kept two markers of one M6 wire
-# from pass 9 to pass 48, 35 minutes of the top's route (run
-# 2026-12-25-top-routed).
-export DETAILED_ROUTE_END_ITERATION = 24
+# The router stops before its stubborn-tiles passes and the ECO below routes
+# the nets that still carry markers. Run to its end, it kept two markers of
+# one M6 wire from pass 9 to pass 48 (run 2026-12-25-top-routed). With 46
+# markers left from pass 13, its first stubborn-tiles pass (16) grew from 17
+# to 47 GB in 18 minutes and was killed for memory (run
+# 2026-12-26-top-pins-cfg).
+export DETAILED_ROUTE_END_ITERATION = 15
 
 # ECO
 # The shared ECO script (route_eco.tcl) reads these names. It repairs setup
