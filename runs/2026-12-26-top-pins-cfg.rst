@@ -102,11 +102,11 @@ started its first stubborn-tiles pass and was killed for memory at 03:58:
    Command terminated by signal 9
    Elapsed time: 3:45:37 ... Peak memory: 48972544KB.
 
-The kernel's log names the router alone (48.97 GB resident) on a 47 GB
-machine; the other work then running (CI on CPUs 8-14 and a partition ECO
-pass) held well under 10 GB. The run left no routed database, since the
-router writes it only at its end. The router now stops after pass 14
-(``DETAILED_ROUTE_END_ITERATION = 15`` in the top's configuration), before
-its stubborn-tiles passes, and the ECO stage takes the markers that remain.
+The kernel's out-of-memory report names the router, at 48.97 GB resident.
+CI was running on CPUs 8-14 at the same time; its memory was not measured.
+The run left no routed database, since the router writes it only at its
+end. The router's pass limit is now 15 (``DETAILED_ROUTE_END_ITERATION`` in
+the top's configuration), below its first stubborn-tiles pass, and the ECO
+stage takes the markers that remain.
 Where the extra markers of the early passes lie, against the earlier run,
 was not read.
