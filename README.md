@@ -32,8 +32,10 @@ two-cycle release drain, clock gates at the leaves, repair after the tree
 and at global route, and each partition's scan ports beside its link ports
 (runs 2026-12-25-top-clock-gates and 2026-12-26-top-pins-cfg, flow at
 commit 14186d6), reaches global route with 15 failing endpoints on
-placement parasitics, worst -66.8 ps; its detailed route had not ended at
-commit a7c6d74, so it has no routed figure yet. The figures below come from the
+placement parasitics, worst -66.8 ps. Its detailed route came down to 46
+markers by pass 13 and was then killed for memory in the router's first
+stubborn-tiles pass (17 to 47 GB), leaving no routed database, so it has no
+routed figure yet; the router now stops before those passes. The figures below come from the
 runs named beside them (records in `runs/`); the top's routed figures come
 from run 2026-12-25-top-routed unless a row says otherwise.
 
@@ -173,8 +175,9 @@ Open:
   2026-12-25-top-clock-gates). With each partition's scan ports beside its
   link ports and the configuration registers in the middle of the spine,
   15 endpoints fail at global route, worst -66.8 ps on placement parasitics
-  (run 2026-12-26-top-pins-cfg). That layout has not been routed yet, so
-  every routed figure here is from the old run.
+  (run 2026-12-26-top-pins-cfg). That layout's detailed route was killed for
+  memory after 3 h 45 min, in its 16th pass with 46 markers, so every routed
+  figure here is from the old run.
 - Hold misses by 58.8 ps at FF on the old routed top, first at the AHB
   inputs, where hold repair with BUFx2 alone stalled. With the kit's delay
   cells allowed in the repair after the tree, hold at FF ends at -2.7 ps on
