@@ -39,3 +39,4 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,no
 2026-12-26-top-pins-cfg,2026-12-26,14186d6,eqm_top,detailed placement,-0.006,-0.020,,,,,,partition scan ports at the link edges; configuration word registers mid-spine
 2026-12-26-top-pins-cfg,2026-12-26,14186d6,eqm_top,clock tree,-0.043,-0.483,-0.003,,,,,spread 102.2 ps; largest 607.0 ps; hold stuck at one scan input
 2026-12-26-top-pins-cfg,2026-12-26,14186d6,eqm_top,global route,-0.053,,,0,,,,14.20% of resources; repair's own slack; top-paths on 5_1_grt.odb 15 failing endpoints worst -66.8 ps
+2026-12-26-top-pins-cfg,2026-12-26,14186d6,eqm_top,detailed route,,,,,46,,,killed for memory in pass 16 (stubborn tiles; 17 to 47 GB) after 3 h 45 min; 46 markers from pass 13; no routed database
