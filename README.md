@@ -103,8 +103,8 @@ through global placement with its checks (unconstrained endpoints and
 unmatched constraints in each mode, macro legality, supplies), the floorplan
 and scan check against the planned floorplan and its bad cases, and `signoff
 run --early` on the placed partition and on the top's netlist. From a clean
-clone with an empty `HOME` it took 13 minutes 41 seconds on 7 cores at
-commit 36e1aaa, and passed.
+clone with an empty `HOME` it took 13 minutes 23 seconds on 11 cores at
+commit dd369f6, and passed.
 
 `make signoff` builds both levels to GDS and their hand-off views (`make
 views`: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC), runs
