@@ -48,7 +48,9 @@ LINK_ROUTE_INPUTS = $(LINK_STAMPS)/global_route.hash
 LINK_ECO_INPUTS = $(LINK_STAMPS)/route.hash $(FLOW_ROOT)/flow/common/route_eco.tcl \
   $(FLOW_ROOT)/flow/common/route_extract.tcl \
   $(FLOW_ROOT)/flow/common/padding.tcl $(FLOW_ROOT)/flow/common/stage_summary.tcl
-LINK_FINAL_INPUTS = $(LINK_STAMPS)/eco.hash $(FLOW_ROOT)/flow/common/final_corners.tcl
+LINK_CLOCK_ECO_INPUTS = $(LINK_STAMPS)/eco.hash $(FLOW_ROOT)/flow/common/clock_layer_eco.tcl \
+  $(FLOW_ROOT)/flow/common/clock_layers.tcl
+LINK_FINAL_INPUTS = $(LINK_STAMPS)/clock_eco.hash $(FLOW_ROOT)/flow/common/final_corners.tcl
 
 # Each stage hashes its own section of the config, so that a setting of a
 # later stage restarts the flow there. Lines above the first of these
@@ -91,7 +93,10 @@ $(LINK_STAMPS)/route.hash: $(LINK_STAMPS)/global_route.hash link-hash-force
 $(LINK_STAMPS)/eco.hash: $(LINK_STAMPS)/route.hash link-hash-force
 	$(call link_hash,$@,$(LINK_ECO_INPUTS),ECO)
 
-$(LINK_STAMPS)/final.hash: $(LINK_STAMPS)/eco.hash link-hash-force
+$(LINK_STAMPS)/clock_eco.hash: $(LINK_STAMPS)/eco.hash link-hash-force
+	$(call link_hash,$@,$(LINK_CLOCK_ECO_INPUTS))
+
+$(LINK_STAMPS)/final.hash: $(LINK_STAMPS)/clock_eco.hash link-hash-force
 	$(call link_hash,$@,$(LINK_FINAL_INPUTS),Finishing)
 
 # Stages
@@ -135,12 +140,54 @@ $(LINK_RESULTS)/5_route.odb: $(LINK_STAMPS)/route.hash $(LINK_RESULTS)/5_1_grt.o
 	@echo "link: detailed route done"
 
 # The ECO takes the place of the flow's fill step, which only copies the
-# routed database on this platform, and writes 6_1_fill.odb.
-$(LINK_RESULTS)/6_1_fill.odb: $(LINK_STAMPS)/eco.hash $(LINK_RESULTS)/5_route.odb
-	@echo "link: repair and clean-up on the routed database"
-	@rm -f $(LINK_RESULTS)/6_*
-	$(LINK_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/route_extract.tcl RUN_LOG_NAME_STEM=5_4_extract
-	$(LINK_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+# routed database on this platform. Timing repair and clean-up write
+# 5_4_eco.odb, and the clock layer ECO then routes the clock nets again on a
+# copy of it, each pass in a session of its own, and writes 6_1_fill.odb.
+# The two are kept apart so that a change to the clock layer ECO does not
+# run the timing repair again. Every clock pass rewrites 6_1_fill.odb in
+# place, so a failed pass removes it to keep make from taking a half-done
+# database as up to date. The trunk repair rounds stop at the first one that
+# finds nothing to route, after ten at most. Both run at a fixed thread
+# count, so that they repeat exactly whichever CPUs they get; at four
+# threads the timing repair's detailed router peaks near 10 GB and each
+# clock pass near 8 GB.
+LINK_ECO_THREADS ?= 4
+LINK_ECO_ORFS = $(LINK_ORFS) NUM_CORES=$(LINK_ECO_THREADS)
+LINK_CLOCK_ECO = $(LINK_ECO_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/clock_layer_eco.tcl
+LINK_ECO_UNDO = || { rm -f $@; exit 1; }
+$(LINK_RESULTS)/5_4_eco.odb: $(LINK_STAMPS)/eco.hash $(LINK_RESULTS)/5_route.odb
+	@echo "link: repair and clean-up on the routed database at $(LINK_ECO_THREADS) threads"
+	@rm -f $(LINK_RESULTS)/5_4_eco.* $(LINK_RESULTS)/6_*
+	$(LINK_ECO_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/route_extract.tcl RUN_LOG_NAME_STEM=5_4_extract
+	$(LINK_ECO_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	mv $(LINK_RESULTS)/6_1_fill.sdc $(LINK_RESULTS)/5_4_eco.sdc
+	mv $(LINK_RESULTS)/6_1_fill.odb $@
+	@echo "link: timing repair done"
+
+$(LINK_RESULTS)/6_1_fill.odb: $(LINK_STAMPS)/clock_eco.hash $(LINK_RESULTS)/5_4_eco.odb
+	@echo "link: clock layer ECO at $(LINK_ECO_THREADS) threads, leaf nets"
+	@rm -f $(LINK_RESULTS)/6_* $(LINK_WORK)/reports/asap7/eqm_link/base/5_clock_*
+	cp $(LINK_RESULTS)/5_4_eco.sdc $(LINK_RESULTS)/6_1_fill.sdc
+	cp $(LINK_RESULTS)/5_4_eco.odb $@
+	$(LINK_CLOCK_ECO) RUN_LOG_NAME_STEM=5_5_clock_leaf LINK_CLOCK_ECO_PASS=leaf $(LINK_ECO_UNDO)
+	@for group in 0 1 2 3; do \
+	  echo "link: clock layer ECO, trunk group $$group"; \
+	  $(LINK_CLOCK_ECO) RUN_LOG_NAME_STEM=5_6_clock_trunk_$$group LINK_CLOCK_ECO_PASS=trunk \
+	    LINK_CLOCK_ECO_GROUP=$$group || { rm -f $@; exit 1; }; \
+	done
+	@for round in 0 1 2 3 4 5 6 7 8 9; do \
+	  echo "link: clock layer ECO, check and trunk repair round $$round"; \
+	  $(LINK_CLOCK_ECO) RUN_LOG_NAME_STEM=5_7_clock_check_$$round LINK_CLOCK_ECO_PASS=check || { rm -f $@; exit 1; }; \
+	  $(LINK_CLOCK_ECO) RUN_LOG_NAME_STEM=5_7_clock_repair_$$round LINK_CLOCK_ECO_PASS=repair \
+	    LINK_CLOCK_ECO_GROUP=$$round || { rm -f $@; exit 1; }; \
+	  if grep -q ", 0 of them in repair round" $(LINK_LOGS)/5_7_clock_repair_$$round.log; then break; fi; \
+	done
+	@echo "link: clock layer ECO, check and clean-up"
+	$(LINK_CLOCK_ECO) RUN_LOG_NAME_STEM=5_8_clock_check LINK_CLOCK_ECO_PASS=check $(LINK_ECO_UNDO)
+	$(LINK_CLOCK_ECO) RUN_LOG_NAME_STEM=5_8_clock_clean LINK_CLOCK_ECO_PASS=clean $(LINK_ECO_UNDO)
+	@echo "link: clock layer ECO, verify"
+	$(LINK_CLOCK_ECO) RUN_LOG_NAME_STEM=5_9_clock_verify LINK_CLOCK_ECO_PASS=verify $(LINK_ECO_UNDO)
+	@grep -h "^Clock layer ECO: .* pass took" $(LINK_LOGS)/5_[5-9]_clock_*.log
 	@echo "link: ECO done"
 
 $(LINK_RESULTS)/6_final.odb: $(LINK_STAMPS)/final.hash $(LINK_RESULTS)/6_1_fill.odb
