@@ -8,10 +8,10 @@ eqm_link,core_area_um2,15159.5
 eqm_link,die_area_um2,15701.1
 eqm_link,excepted_endpoints,0
 eqm_link,exceptions,2
-eqm_link,hold_slack_ns,0.004978
+eqm_link,hold_slack_ns,0.004804
 eqm_link,period_ns,1.111
-eqm_link,power_mw,59.2023
-eqm_link,setup_slack_ns,0.01754
+eqm_link,power_mw,59.2039
+eqm_link,setup_slack_ns,0.015003
 eqm_link,synth_cells,22307
 eqm_link,timed_endpoints,17148
-eqm_link,wire_length_um,227227
+eqm_link,wire_length_um,227333

@@ -18,10 +18,10 @@ between them with the release counts in its middle, the west column, and the
 edge strips. The routed partition alone is in `runs/eqm_link_route.png`.
 
 **Status: not signed off.** The partition `eqm_link` is signed off:
-`signoff run` passes all 29 of its checks (run 2026-12-25-link-clock-rules,
-flow at commit 5608fc8, passed again in the `make signoff` of run
-2026-12-25-top-routed). The project's clock-layer rule is still broken in
-it. The top `eqm_top` has been routed to the end for the first time,
+`signoff run` passes 28 checks with the rest not applicable (run
+2026-12-26-link-clock-layers, flow at commit 1347769), now with the
+clock-layer ECO in `make link-eco`, which brings the project's clock-layer
+rule in it to 0 by its own count (1,041 before). The top `eqm_top` has been routed to the end for the first time,
 streamed out with the partitions' GDS and run through `make signoff` (run
 2026-12-25-top-routed, flow at commit 2c1df2c, RTL of commit dd676d2): the
 router left 2 markers, and `signoff run` of the top gives SIGNOFF FAIL with
@@ -57,19 +57,19 @@ from run 2026-12-25-top-routed unless a row says otherwise.
 | coverage, lines and branches | 90% | partition 98.97%, 98.85% (2026-12-25-mutants); top 99.48%, 99.55% | 2026-12-25-release-pipeline |
 | `eqm_link` outline | at most 15,720 um2 | 143.586 x 109.35 um, 15,701 um2 | 2026-12-25-link-route |
 | `eqm_link` starting utilization | 53% | 53.17% | `make cells-and-area` on 2026-12-25-link-route |
-| `eqm_link` setup at SS with 5% OCV, routed (signoff) | slack 0 | +17.5 ps | 2026-12-25-link-clock-rules |
-| `eqm_link` hold at FF, routed (signoff) | slack 0 | +5.0 ps (1,241 hold cells) | 2026-12-25-link-clock-rules |
-| `eqm_link` static IR drop (signoff ir) | 1.0% per rail (partition share of 3%) | VDD 0.974%, VSS 0.996% | 2026-12-25-link-clock-rules |
-| `eqm_link` clock pin slew at TT (signoff clocks) | 60 ps | 47.0 ps, 0 of 3,750 pins over | 2026-12-25-link-clock-rules |
-| `eqm_link` routing and LVS | clean | clean: 0 router markers, opens or shorts | 2026-12-25-link-clock-rules |
-| `clk_core` skew, `eqm_link` alone (signoff) | 100 ps through the hierarchy | 64 ps (clock tree paths of its slow view 202.7 to 284.5 ps) | 2026-12-25-link-closure, 2026-12-25-link-clock-rules |
+| `eqm_link` setup at SS with 5% OCV, routed (signoff) | slack 0 | +15.0 ps | 2026-12-26-link-clock-layers |
+| `eqm_link` hold at FF, routed (signoff) | slack 0 | +4.8 ps | 2026-12-26-link-clock-layers |
+| `eqm_link` static IR drop (signoff ir) | 1.0% per rail (partition share of 3%) | VDD 0.974%, VSS 0.996% | 2026-12-26-link-clock-layers |
+| `eqm_link` clock pin slew at TT (signoff clocks) | 60 ps | 46.9 ps, 0 of 3,750 pins over | 2026-12-26-link-clock-layers |
+| `eqm_link` routing and LVS | clean | clean: 0 router markers, opens or shorts | 2026-12-26-link-clock-layers |
+| `clk_core` skew, `eqm_link` alone (signoff) | 100 ps through the hierarchy | 73.1 ps (71.4 ps before the clock-layer ECO) | 2026-12-26-link-clock-layers |
 | `clk_core` insertion delay, `eqm_link` alone | 600 ps through the hierarchy | at most 332 ps at SS | 2026-12-25-link-route |
 | `clk_core` skew and insertion through the hierarchy, flow estimate at the top's clock tree (late arrivals, SS, placement parasitics) | 100 ps, 600 ps | spread 96.5 ps, largest 607.0 ps | 2026-12-25-top-release-box |
 | `clk_core` skew at the port registers (signoff clocks) | 55.6 ps | 41.2 ps | 2026-12-25-top-routed |
 | `clk_core` skew and insertion through the hierarchy (`make clock-tree`, routed top) | 100 ps, 600 ps | skew 108.7 ps SS, 91.4 TT, 90.5 FF; insertion 549.0 ps SS | 2026-12-25-top-routed |
 | flat timing, both levels (`make flat-timing`, routed top, boundary nets joined) | slack 0 at SS and FF, both modes | func: setup -468.3 ps at SS, hold -37.3 ps at SS and -58.8 ps at FF; shift: setup +840.8 ps; every loaded net has parasitics | 2026-12-25-top-routed |
 | SLVT share | at most 35% of cells | 7.3% of the partition's cells | `make cells-and-area` on 2026-12-25-link-closure |
-| manufacturability, clock layers | 0 | 1,041 in the partition with the window around the pin (596 with it around the cell): 1,010 trunk shapes below M5, 31 leaf shapes above M4 | 2026-12-25-link-clock-rules |
+| manufacturability, clock layers, partition | 0 | 0 by the clock-layer ECO's own count at its verify pass (1,041 before); `make manufacturability` not yet run on it | 2026-12-26-link-clock-layers |
 | manufacturability, padding | 0 | 0 in the partition and in the routed top | 2026-12-25-top-routed |
 | manufacturability, reserved M7 tracks | 0 | 0 in the partition (no M7) and in the routed top (367,079 M7, V6 and V7 shapes) | 2026-12-25-top-routed |
 | manufacturability, clock layers, top | 0 | 1,850 on the routed top | 2026-12-25-top-routed |
@@ -83,7 +83,7 @@ from run 2026-12-25-top-routed unless a row says otherwise.
 | top detailed route | clean | 2 markers after 49 passes (29,589 after pass 0, 825 after pass 3, 2 from pass 9): one M6 wire at the west edge of `u_link2` | 2026-12-25-top-routed |
 | top static IR drop at the floorplan, partition abstract and 58.9 mW per partition (estimate) | 2.0% per rail (top share of 3%) | VDD 1.27%, VSS 1.23% | 2026-12-25-top-ir-partition |
 | top static IR drop at the bumps (signoff ir, partitions at 59.2 mW of their own run) | 2.0% per rail | VDD 1.58%, VSS 1.49% | 2026-12-25-top-routed |
-| `signoff run` of `eqm_link` | SIGNOFF PASS | SIGNOFF PASS, 28 checks, recorded in `runs/signoff.csv` | 2026-12-25-link-clock-rules |
+| `signoff run` of `eqm_link` | SIGNOFF PASS | SIGNOFF PASS, 28 checks, recorded in `runs/signoff.csv` | 2026-12-26-link-clock-layers |
 | top setup and hold, routed (signoff slack) | slack 0 | setup -452.8 ps at SS (1,814 of 15,131 endpoints), hold -58.8 ps at FF (678) | 2026-12-25-top-routed |
 | top clock pin slew at TT (signoff clocks) | 60 ps | 116.0 ps, 16 of 6,877 pins over | 2026-12-25-top-routed |
 | `signoff run` of `eqm_top` | SIGNOFF PASS | SIGNOFF FAIL, 22 passed (drc, lvs, placement, ir, structure, equiv, crossings, gatesim, power, sdc and more); open: routing, slack, clocks, electrical, record | 2026-12-25-top-routed |
@@ -151,7 +151,7 @@ Closed:
   from a random start state at their minimum lengths; both pass the mutant
   bars and 90% coverage with no exclusion.
 - The partition `eqm_link`: SIGNOFF PASS with the run recorded (run
-  2026-12-25-link-clock-rules, commit 5608fc8), and its hand-off views
+  2026-12-26-link-clock-layers, commit 1347769), and its hand-off views
   (`make link-views`).
 - The project's own checks (`scripts/`), each seen to fail on its bad case.
 - Pin orders of both levels (`doc/pins`), written from the partition's
@@ -187,15 +187,14 @@ Open:
 - `clk_core` skew through the hierarchy: 108.7 ps at SS against 100 (91.4
   TT, 90.5 FF); insertion 549.0 ps at SS passes, while the flow's estimate
   at the tree read 607.2 ps.
-- The clock-layer rule: 1,041 shapes in the signed-off partition under the
-  pin window (trunk nets that never climb to M5, and stacks that land beyond
-  the pin), and 1,850 at the routed top. `flow/common/clock_layer_eco.tcl`
-  routes the partition's clock nets again on its routed database, with M2 to
-  M4 blocked outside the pin windows: on a copy of the signed-off partition
-  the rule reads 0 with 0 router markers, setup 15.0 ps and hold 4.8 ps (run
-  2026-12-25-link-clock-eco). Its passes were run by hand, round by round;
-  the script is not yet part of `make link-eco`, the database is not signed
-  off, and the same method has not been tried at the top.
+- The clock-layer rule at the top: 1,850 shapes on the routed top of run
+  2026-12-25-top-routed. In the partition, `make link-eco` now routes the
+  clock nets again on the routed database with M2 to M4 blocked outside the
+  pin windows, and the rule reads 0 there by the ECO's own count (run
+  2026-12-26-link-clock-layers); `make manufacturability` has not yet read
+  that database. At the top, `flow/eqm_top/clock_preroute.tcl` is to route
+  the clock nets before the signal nets; it is not yet part of the flow
+  (see the runs of this session).
 - `make signoff` has run to its verdict lines on a build that already held
   both layouts, not yet from a clean checkout.
 - Scan chains: the top's stitching leaves the RTL's tie on a dangling net
