@@ -121,11 +121,18 @@ proc top_flatten_gates {} {
             $iterm disconnect
             $iterm connect $gated
         }
+        # A buffer's output net empties only once the buffers that it fed
+        # are gone too, so the nets are taken after all of them (the first
+        # version took each net with its buffer, and 518 empty clock nets
+        # stayed in the netlist of run 2026-12-26-top-pins-cfg).
+        set outs {}
         foreach buffer $buffers {
-            set out [[$buffer findITerm Y] getNet]
+            lappend outs [[$buffer findITerm Y] getNet]
             odb::dbInst_destroy $buffer
-            if {$out ne "NULL" && ![llength [$out getITerms]] && ![llength [$out getBTerms]]} { odb::dbNet_destroy $out }
             incr removed
+        }
+        foreach out $outs {
+            if {$out ne "NULL" && ![llength [$out getITerms]] && ![llength [$out getBTerms]]} { odb::dbNet_destroy $out }
         }
         set name [expr {[llength $leaves] > 8 ? "ICGx4_ASAP7_75t_L" : "ICGx2_ASAP7_75t_L"}]
         set master [$db findMaster $name]
