@@ -37,6 +37,7 @@ module eqm_release
 
   // choice per link: module of its next word
   logic [LINKS - 1:0][MODULES - 1:0]     mapped;
+  logic [LINKS - 1:0][MODULES - 1:0]     mapped_next;
   logic [MODULES - 1:0][2:0]             peer_link;
   logic [LINKS - 1:0][MODULES - 1:0]     module_request;
   logic [LINKS - 1:0][MODULES - 1:0]     module_grant;
@@ -61,6 +62,7 @@ module eqm_release
   logic                                  event_in_range;
   logic                                  event_table_valid;
   logic [MODULES - 1:0][CLASSES - 1:0]   hit;
+  logic [MODULES - 1:0][CLASSES - 1:0]   hit_next;
   logic [7:0]                            hit_count;
   logic [MODULES - 1:0][PENDING_BITS - 1:0] event_new;
   logic [MODULES - 1:0]                  event_nonzero;
@@ -111,15 +113,21 @@ module eqm_release
   // Copy the table beside the counts, so that the wires from the register
   // block end in flops. The peer link is copied in the same cycle as the
   // mask, or a word chosen just after a table write would mix two entries.
+  // The next value is formed bit by bit outside the process and the flops
+  // take it whole: Icarus, which the four-state check uses, rejects a
+  // variable index into a two-dimensional packed array on the left of a
+  // nonblocking assignment.
+  for (genvar i = 0; i < LINKS; i++) begin : g_mapped
+    for (genvar m = 0; m < MODULES; m++) begin : g_bit
+      assign mapped_next[i][m] = table_valid[m] & (table_link[m] == 3'(i));
+    end
+  end
+
   always_ff @(posedge clk_core) begin
-    for (int i = 0; i < LINKS; i++) begin
-      for (int m = 0; m < MODULES; m++) begin
-        if (!rst_n) begin
-          mapped[i][m] <= 1'b0;
-        end else begin
-          mapped[i][m] <= table_valid[m] & (table_link[m] == 3'(i));
-        end
-      end
+    if (!rst_n) begin
+      mapped <= '0;
+    end else begin
+      mapped <= mapped_next;
     end
   end
 
@@ -255,16 +263,19 @@ module eqm_release
   assign discard = event_valid & ~(event_in_range & event_table_valid);
 
   // Register the event as a one-hot count select, so that the add below
-  // starts from flops beside the counts.
+  // starts from flops beside the counts. As for the table copy above, the
+  // next value is formed outside the process.
+  for (genvar m = 0; m < MODULES; m++) begin : g_hit
+    for (genvar c = 0; c < CLASSES; c++) begin : g_class
+      assign hit_next[m][c] = event_valid & event_table_valid & (event_module == 4'(m)) & (event_class == 3'(c));
+    end
+  end
+
   always_ff @(posedge clk_core) begin
-    for (int m = 0; m < MODULES; m++) begin
-      for (int c = 0; c < CLASSES; c++) begin
-        if (!rst_n) begin
-          hit[m][c] <= 1'b0;
-        end else begin
-          hit[m][c] <= event_valid & event_table_valid & (event_module == 4'(m)) & (event_class == 3'(c));
-        end
-      end
+    if (!rst_n) begin
+      hit <= '0;
+    end else begin
+      hit <= hit_next;
     end
   end
 
