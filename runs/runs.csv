@@ -1,7 +1,7 @@
 run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 2026-12-24-link-synth,2026-12-24,e75eb3e,eqm_link,synthesis,,,,,,3190,25071,flat; 285 clock gates after folding resets into enables (8 before)
 2026-12-24-link-place,2026-12-24,e75eb3e,eqm_link,detailed placement,0.031,0.000,-0.005,,,3493,24669,slow corner with derates and uncertainty; ideal clocks; hold before repair
-2026-12-24-top-synth,2026-12-24,e75eb3e,eqm_top,synthesis,,,,,,6237,50101,flat; partitions as black boxes; 8687 flops, 109 clock gates; over the 45000 size bar without buffers
+2026-12-24-top-synth,2026-12-24,e75eb3e,eqm_top,synthesis,,,,,,6237,50101,flat; partitions as black boxes; 8687 flops; 109 clock gates; over the 45000 size bar without buffers
 2026-12-24-link-modules,2026-12-24,0d8d583,eqm_link,synthesis,,,,,,,22364,MODULES 12 (14: 23795; 16: 25071); per-queue flops only for queues that exist
 2026-12-24-link-place-m12,2026-12-24,0d8d583,eqm_link,detailed placement,0.036,0.000,-0.008,,,8121,22364,MODULES 12; slow corner with derates and uncertainty; ideal clocks; hold before repair; area includes macros
 2026-12-24-top-synth-m12,2026-12-24,0d8d583,eqm_top,synthesis,,,,,,,34525,MODULES 12; one-word enqueue and dequeue slices; 31901 without buffers; 6035 flops
@@ -40,3 +40,8 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,no
 2026-12-26-top-pins-cfg,2026-12-26,14186d6,eqm_top,clock tree,-0.043,-0.483,-0.003,,,,,spread 102.2 ps; largest 607.0 ps; hold stuck at one scan input
 2026-12-26-top-pins-cfg,2026-12-26,14186d6,eqm_top,global route,-0.053,,,0,,,,14.20% of resources; repair's own slack; top-paths on 5_1_grt.odb 15 failing endpoints worst -66.8 ps
 2026-12-26-top-pins-cfg,2026-12-26,14186d6,eqm_top,detailed route,,,,,46,,,killed for memory in pass 16 (stubborn tiles; 17 to 47 GB) after 3 h 45 min; 46 markers from pass 13; no routed database
+2026-12-26-link-clock-layers,2026-12-26,1347769,eqm_link,clock-layer ECO and sign-off,0.015,0.000,0.005,,0,,,make link-eco end to end (101 min); clock-layer rule 0 (1041); signoff PASS 28 checks recorded; skew 73.1 ps
+2026-12-26-top-routed,2026-12-26,14186d6,eqm_top,detailed route,,,,,46,,,15 passes in 3 h 26 min at 8 threads; 19.0 GB; 33 markers in the spine
+2026-12-26-top-routed,2026-12-26,14186d6,eqm_top,ECO (stopped),-0.051,-0.164,0.005,,,,,repair's own figures; 466 cells moved up to 37.7 um; reroute at 20437 markers after 25 min; stopped
+2026-12-26-top-routed,2026-12-26,14186d6,eqm_top,sign-off on the routed wires,-0.106,-3.61,-0.016,,7,,,no repair on routed wires; 133 setup and 39 hold endpoints; skew 129.3 ps; clock-layer rule 4247 at the top
+2026-12-26-top-clock-preroute,2026-12-26,c2fead3,eqm_top,clock pre-route trial,,,,,0,,,four trunk passes on the global route of 14186d6; 65 shapes over the clock-layer rule; check pass ends on a Tcl error

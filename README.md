@@ -12,7 +12,7 @@ the release counts and the AHB-Lite register block.
 
 ![eqm_top routed](runs/eqm_top_route.png)
 
-The picture is the routed top (run 2026-12-25-top-routed), M2 to M6: the
+The picture is the routed top (run 2026-12-26-top-routed), M2 to M6: the
 eight partitions in two rows with their link edges outward, the spine
 between them with the release counts in its middle, the west column, and the
 edge strips. The routed partition alone is in `runs/eqm_link_route.png`.
@@ -21,23 +21,21 @@ edge strips. The routed partition alone is in `runs/eqm_link_route.png`.
 `signoff run` passes 28 checks with the rest not applicable (run
 2026-12-26-link-clock-layers, flow at commit 1347769), now with the
 clock-layer ECO in `make link-eco`, which brings the project's clock-layer
-rule in it to 0 by its own count (1,041 before). The top `eqm_top` has been routed to the end for the first time,
-streamed out with the partitions' GDS and run through `make signoff` (run
-2026-12-25-top-routed, flow at commit 2c1df2c, RTL of commit dd676d2): the
-router left 2 markers, and `signoff run` of the top gives SIGNOFF FAIL with
-22 checks passed, DRC, LVS, taps and IR at the bumps among them, and
-routing, slack (setup -452.8 ps at SS, hold -58.8 ps at FF), clocks,
-electrical and the record open. A new layout of the top, with the
-two-cycle release drain, clock gates at the leaves, repair after the tree
-and at global route, and each partition's scan ports beside its link ports
-(runs 2026-12-25-top-clock-gates and 2026-12-26-top-pins-cfg, flow at
-commit 14186d6), reaches global route with 15 failing endpoints on
-placement parasitics, worst -66.8 ps. Its detailed route came down to 46
-markers by pass 13 and was then killed for memory in the router's first
-stubborn-tiles pass (17 to 47 GB), leaving no routed database, so it has no
-routed figure yet; the router now stops before those passes. The figures below come from the
-runs named beside them (records in `runs/`); the top's routed figures come
-from run 2026-12-25-top-routed unless a row says otherwise.
+rule in it to 0 by its own count (1,041 before), and `make
+manufacturability` reads 0 there. The top `eqm_top` has been routed,
+streamed out with the partitions' GDS and run through `signoff run` twice.
+The second layout (flow at commit 14186d6, RTL of commit 486c803 with the
+two-cycle release drain: clock gates at the leaves, repair after the tree
+and at global route, each partition's scan ports beside its link ports)
+was routed in run 2026-12-26-top-routed: the router stopped at its pass
+limit with 46 markers, and the ECO stage on the routed wires was stopped
+before its reroute ended, so the figures are those of the routed top
+before any repair on routed wires. Against the first routed top (run
+2026-12-25-top-routed) setup went from -452.8 ps on 1,814 endpoints to
+-106.3 ps on 133, hold at FF from -58.8 ps to -16.1 ps; the skew through
+the hierarchy grew to 129.3 ps and the clock-layer count at the top to
+4,247. The figures below come from the runs named beside them (records in
+`runs/`).
 
 ## Targets and results
 
@@ -65,28 +63,28 @@ from run 2026-12-25-top-routed unless a row says otherwise.
 | `clk_core` skew, `eqm_link` alone (signoff) | 100 ps through the hierarchy | 73.1 ps (71.4 ps before the clock-layer ECO) | 2026-12-26-link-clock-layers |
 | `clk_core` insertion delay, `eqm_link` alone | 600 ps through the hierarchy | at most 332 ps at SS | 2026-12-25-link-route |
 | `clk_core` skew and insertion through the hierarchy, flow estimate at the top's clock tree (late arrivals, SS, placement parasitics) | 100 ps, 600 ps | spread 96.5 ps, largest 607.0 ps | 2026-12-25-top-release-box |
-| `clk_core` skew at the port registers (signoff clocks) | 55.6 ps | 41.2 ps | 2026-12-25-top-routed |
-| `clk_core` skew and insertion through the hierarchy (`make clock-tree`, routed top) | 100 ps, 600 ps | skew 108.7 ps SS, 91.4 TT, 90.5 FF; insertion 549.0 ps SS | 2026-12-25-top-routed |
-| flat timing, both levels (`make flat-timing`, routed top, boundary nets joined) | slack 0 at SS and FF, both modes | func: setup -468.3 ps at SS, hold -37.3 ps at SS and -58.8 ps at FF; shift: setup +840.8 ps; every loaded net has parasitics | 2026-12-25-top-routed |
-| SLVT share | at most 35% of cells | 7.3% of the partition's cells | `make cells-and-area` on 2026-12-25-link-closure |
-| manufacturability, clock layers, partition | 0 | 0 by the clock-layer ECO's own count at its verify pass (1,041 before); `make manufacturability` not yet run on it | 2026-12-26-link-clock-layers |
-| manufacturability, padding | 0 | 0 in the partition and in the routed top | 2026-12-25-top-routed |
-| manufacturability, reserved M7 tracks | 0 | 0 in the partition (no M7) and in the routed top (367,079 M7, V6 and V7 shapes) | 2026-12-25-top-routed |
-| manufacturability, clock layers, top | 0 | 1,850 on the routed top | 2026-12-25-top-routed |
-| four-state reset (`make four-state`) | no unknown control output | 0 at both levels | 2026-12-25-top-routed |
-| scan shift through every chain (`make scan-shift`) | every chain | all 4 chains of the partition and all 36 of the top shift through | 2026-12-25-top-routed |
+| `clk_core` skew at the port registers (signoff clocks) | 55.6 ps | 57.2 ps at SS, 6 of 1,963 port registers over (41.2 ps on the first routed top) | 2026-12-26-top-routed |
+| `clk_core` skew and insertion through the hierarchy (`make clock-tree`, routed top) | 100 ps, 600 ps | skew 129.3 ps SS, 100.9 TT, 100.1 FF; insertion 545.5 ps SS (first routed top: 108.7 ps skew) | 2026-12-26-top-routed |
+| flat timing, both levels (`make flat-timing`, routed top, boundary nets joined) | slack 0 at SS and FF, both modes | setup -106.3 ps at SS (136 endpoints), hold -22.4 ps at FF (49) and -2.8 ps at SS; every loaded net has parasitics | 2026-12-26-top-routed |
+| SLVT share | at most 35% of cells | 8.04% of the block's cells | `make cells-and-area` on 2026-12-26-top-routed |
+| manufacturability, clock layers, partition | 0 | 0 (1,041 before the clock-layer ECO) | 2026-12-26-link-clock-layers, `make manufacturability` in 2026-12-26-top-routed |
+| manufacturability, padding | 0 | 0 in the partition and in the routed top | 2026-12-26-top-routed |
+| manufacturability, reserved M7 tracks | 0 | 0 in the partition (no M7) and in the routed top (366,922 M7, V6 and V7 shapes) | 2026-12-26-top-routed |
+| manufacturability, clock layers, top | 0 | 4,247 on the routed top, 1,532 trunk and 588 leaf nets (1,850 on the first); 65 after the trunk passes of the clock pre-route trial, before any signal route | 2026-12-26-top-routed, 2026-12-26-top-clock-preroute |
+| four-state reset (`make four-state`) | no unknown control output | 0 at both levels, with the RTL of commit d28399d (Icarus could not compile the release counts before it) | 2026-12-26-top-routed |
+| scan shift through every chain (`make scan-shift`) | every chain | every chain of both levels shifts through | 2026-12-26-top-routed |
 | channels between partitions | at most 12 um | 10.2 um (floorplan from the partition's abstract) | 2026-12-25-top-ir-partition |
 | top setup after placement repair | slack 0 | -19.35 ps (TNS -237 ps) | 2026-12-25-top-release-box |
 | top ports to their registers (`make port-distance`) | limits from the port budgets | every interface within; grant ready inputs 294 um of 450 | 2026-12-25-top-release-box |
 | top setup and hold after the clock tree | slack 0 | setup -43.4 ps after repair (TNS -0.48 ns); hold -2.7 ps at FF at one scan input | 2026-12-26-top-pins-cfg |
 | top global route | no overflow | 0 overflow, 14.20% of resources; guides M2 208 mm, M4 358 mm, M6 136 mm; 15 failing endpoints on placement parasitics, worst -66.8 ps | 2026-12-26-top-pins-cfg |
-| top detailed route | clean | 2 markers after 49 passes (29,589 after pass 0, 825 after pass 3, 2 from pass 9): one M6 wire at the west edge of `u_link2` | 2026-12-25-top-routed |
+| top detailed route | clean | 46 markers after its 15 passes (41,365 after pass 0, 2,652 after pass 3, 46 from pass 13), 33 of them in the spine; the ECO's reroute did not finish | 2026-12-26-top-routed |
 | top static IR drop at the floorplan, partition abstract and 58.9 mW per partition (estimate) | 2.0% per rail (top share of 3%) | VDD 1.27%, VSS 1.23% | 2026-12-25-top-ir-partition |
-| top static IR drop at the bumps (signoff ir, partitions at 59.2 mW of their own run) | 2.0% per rail | VDD 1.58%, VSS 1.49% | 2026-12-25-top-routed |
+| top static IR drop at the bumps (signoff ir, partitions at their own run's power) | 2.0% per rail | VDD 1.58%, VSS 1.49% | 2026-12-26-top-routed |
 | `signoff run` of `eqm_link` | SIGNOFF PASS | SIGNOFF PASS, 28 checks, recorded in `runs/signoff.csv` | 2026-12-26-link-clock-layers |
-| top setup and hold, routed (signoff slack) | slack 0 | setup -452.8 ps at SS (1,814 of 15,131 endpoints), hold -58.8 ps at FF (678) | 2026-12-25-top-routed |
-| top clock pin slew at TT (signoff clocks) | 60 ps | 116.0 ps, 16 of 6,877 pins over | 2026-12-25-top-routed |
-| `signoff run` of `eqm_top` | SIGNOFF PASS | SIGNOFF FAIL, 22 passed (drc, lvs, placement, ir, structure, equiv, crossings, gatesim, power, sdc and more); open: routing, slack, clocks, electrical, record | 2026-12-25-top-routed |
+| top setup and hold, routed (signoff slack) | slack 0 | setup -106.3 ps at SS (133 of 16,481 endpoints), hold -16.1 ps at FF (39); before any repair on routed wires | 2026-12-26-top-routed |
+| top clock pin slew at TT (signoff clocks) | 60 ps | 102.2 ps, 21 of 7,490 pins over | 2026-12-26-top-routed |
+| `signoff run` of `eqm_top` | SIGNOFF PASS | SIGNOFF FAIL, 23 passed (placement, ir, levels, structure, equiv, crossings, gatesim, mutants, power, sdc and more); failed: drc and lvs at the unfinished route's shorts; open: routing, slack, clocks, electrical, record | 2026-12-26-top-routed |
 
 ## Test command
 
@@ -103,8 +101,8 @@ through global placement with its checks (unconstrained endpoints and
 unmatched constraints in each mode, macro legality, supplies), the floorplan
 and scan check against the planned floorplan and its bad cases, and `signoff
 run --early` on the placed partition and on the top's netlist. From a clean
-clone with an empty `HOME` it took 13 minutes 23 seconds on 11 cores at
-commit dd369f6, and passed.
+clone with an empty `HOME` it took 14 minutes 5 seconds on 7 cores at
+commit 0264e57, and passed.
 
 `make signoff` builds both levels to GDS and their hand-off views (`make
 views`: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC), runs
@@ -145,8 +143,10 @@ Closed:
   whose drain now takes two cycles (merged at commit 2c1e909, run
   2026-12-25-release-pipeline, called for by the top's setup misses), with
   the plan, interface guide, design review, a third Murphi model and a new
-  bench case that fails on the first version of the change. Any later RTL
-  change names the report, review case or failing test that calls for it.
+  bench case that fails on the first version of the change. It changed
+  again in form only at commit d28399d, called for by the four-state check,
+  which Icarus could not compile. Any later RTL change names the report,
+  review case or failing test that calls for it.
 - Testbenches of both levels, written from the specification, with resets
   from a random start state at their minimum lengths; both pass the mutant
   bars and 90% coverage with no exclusion.
@@ -159,42 +159,39 @@ Closed:
 
 Open:
 
-- The top's SIGNOFF PASS. Its first full route (run
-  2026-12-25-top-routed) left 2 router markers, one M6 wire of `net19426`
-  against the west edge of `u_link2`, which the router kept from its ninth
-  pass to its last. The router now stops after 24 passes, and an ECO stage
-  (`make top-eco`, the partition's `route_eco.tcl`) repairs setup and hold
-  on the extracted wires and routes the changed and marked nets again.
-- Top timing: setup misses by 452.8 ps at SS on the routed top of run
-  2026-12-25-top-routed (1,814 endpoints), which has the RTL before the
-  two-cycle release drain and had no repair after the clock tree or after
-  routing. Since then, with the same flow, the drain alone left 163 failing
-  endpoints after the tree (run 2026-12-25-release-pipeline). Clock gates
-  that drive their registers directly behind delay buffers, and setup repair
-  after the tree and at global route, left 33 (run
-  2026-12-25-top-clock-gates). With each partition's scan ports beside its
-  link ports and the configuration registers in the middle of the spine,
-  15 endpoints fail at global route, worst -66.8 ps on placement parasitics
-  (run 2026-12-26-top-pins-cfg). That layout's detailed route was killed for
-  memory after 3 h 45 min, in its 16th pass with 46 markers, so every routed
-  figure here is from the old run.
-- Hold misses by 58.8 ps at FF on the old routed top, first at the AHB
-  inputs, where hold repair with BUFx2 alone stalled. With the kit's delay
-  cells allowed in the repair after the tree, hold at FF ends at -2.7 ps on
-  one scan input after the tree (run 2026-12-26-top-pins-cfg).
-- Electrical: 1,040 slew misses at SS, mostly on scan inputs at the end of
-  long chain wires; clock pin slew up to 116 ps at TT on 16 pins against 60.
-- `clk_core` skew through the hierarchy: 108.7 ps at SS against 100 (91.4
-  TT, 90.5 FF); insertion 549.0 ps at SS passes, while the flow's estimate
-  at the tree read 607.2 ps.
-- The clock-layer rule at the top: 1,850 shapes on the routed top of run
-  2026-12-25-top-routed. In the partition, `make link-eco` now routes the
-  clock nets again on the routed database with M2 to M4 blocked outside the
-  pin windows, and the rule reads 0 there by the ECO's own count (run
-  2026-12-26-link-clock-layers); `make manufacturability` has not yet read
-  that database. At the top, `flow/eqm_top/clock_preroute.tcl` is to route
-  the clock nets before the signal nets; it is not yet part of the flow
-  (see the runs of this session).
+- The top's SIGNOFF PASS. The second routed top (run 2026-12-26-top-routed)
+  left 46 router markers after the router's 15 passes, 7 of which the
+  routing check counts (5 shorts, which LVS also reports). The ECO stage
+  (`make top-eco`, the partition's `route_eco.tcl`) ran on the top for the
+  first time: its repair took setup to -51.4 ps on 4 endpoints and hold to
+  +5.0 ps, but legalizing its 391 new cells moved 466 cells by up to 37.7
+  um, under other nets' wires, and its reroute had 20,437 markers after 25
+  minutes of its first pass; it was stopped, and the final stage ran by hand
+  on the routed database. The ECO has to keep existing cells in place (new
+  cells only into free sites, or none where there is no room) before it can
+  serve the top.
+- Top timing on the routed wires: setup -106.3 ps at SS on 133 endpoints,
+  mostly register to clock gate, the worst from the release counts in the
+  spine to a clock gate of the south strip of link 0 whose clock arrives
+  136.5 ps before the launch clock; hold -16.1 ps at FF on 39 endpoints
+  (`cfg_rdata` from the partitions); slew over its limit on 461 pins at SS;
+  clock pin slew 102.2 ps at TT on 21 pins against 60.
+- `clk_core` skew through the hierarchy: 129.3 ps at SS against 100 (100.9
+  TT, 100.1 FF); insertion 545.5 ps at SS passes. The flow's estimate at the
+  tree read 102.2 ps; routed, the south regions' trunk is far faster than
+  the estimate that padded it. The trunk's balance has to be set on routed
+  (or at least globally routed) parasitics.
+- The clock-layer rule at the top: 4,247 shapes on the second routed top.
+  `flow/eqm_top/clock_preroute.tcl` routes the trunk nets before the signal
+  nets; in a trial on the global route of this layout its four trunk passes
+  left 65 shapes and no marker among the clock wires (run
+  2026-12-26-top-clock-preroute). It is not yet part of the flow, its check
+  pass ends on a Tcl error, and the detailed route around its wires has not
+  run.
+- The top was placed and its tree built against the partition views of run
+  2026-12-25-link-clock-rules and signed off against those of run
+  2026-12-26-link-clock-layers (same abstract); the next top run starts
+  from placement.
 - `make signoff` has run to its verdict lines on a build that already held
   both layouts, not yet from a clean checkout.
 - Scan chains: the top's stitching leaves the RTL's tie on a dangling net
@@ -208,6 +205,9 @@ Open:
   not in `signoff run`.
 - The four-state check compiles a copy of the RTL in which the constant
   bits of unused queues become initial values, because Icarus rejects bits of
-  one variable driven from both `always_ff` and `assign`.
+  one variable driven from both `always_ff` and `assign`. Icarus also
+  rejected the release counts' RTL after the two-cycle drain; commit d28399d
+  changed its form (no function change), and benches, mutants and coverage
+  passed again in CI.
 - The partition's IR drop is 0.996% of its 1.0% share, with the worst point
   at a clock buffer in the channel between the credit RAMs.
