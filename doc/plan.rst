@@ -1048,6 +1048,17 @@ Note that the window is taken around the pin and not around the cell. A via
 stack over the pin is what the router must draw to reach an M1 or M2 pin,
 while a wire beside the cell is ordinary routing and belongs on M5 or M6.
 
+The detailed router has no layer range per net, so the global route's
+layers alone do not hold the clock nets to the rule. In the partition, the
+ECO stage routes the clock nets again on the routed database: leaf nets
+with M5 and M6 blocked, then the trunk nets in four groups with M2 to M4
+blocked everywhere but in their pins' windows, then repair rounds for the
+nets left over the rule or in markers. At the top, the trunk nets are
+routed the same way in four groups right after the global route, before
+any signal net has a wire, and their wires are fixed, so that the detailed
+route of everything else goes around them; the top's leaf nets keep to
+their global route on M2 to M4.
+
 Leaf pins are on M1 (registers) and M4 (RAMs), so a leaf net has no window
 above M4. Every leaf segment on M5 or M6 counts, and so does every leaf via
 that reaches M5 or M6, each once by its cut. The router's small patches are

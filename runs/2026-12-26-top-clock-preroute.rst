@@ -51,7 +51,7 @@ trunk 0        635   1451 s 12.1 GB 26      38 (trunk)
 trunk 1        620   889 s  14.3 GB 17      57
 trunk 2        213   798 s  14.1 GB 12      65
 trunk 3        64    620 s  14.2 GB 0       65
-check          0     about 4 min    0       (the pass then stopped on a Tcl error)
+check          0     292 s  13.6 GB 0       65 (second run; the first stopped on a Tcl error)
 leaf, alone    588   753 s  12.0 GB 1,573   0 (first router step only)
 ============== ===== ====== ======= ======= ==========================================
 
@@ -81,16 +81,26 @@ Faults found on the way
   markers, as the partition's clock ECO does.
 - ``clk_core`` carries a non-default rule; the wire copy that marks a net
   FIXED now keeps the rule with its path.
-- The check pass ended with ``invoked "break" outside of a loop`` at the
-  line that puts the guides back, after the router's step and with an empty
-  marker report; the same proc ran after every trunk pass and on the same
-  database alone without fault. Not yet found.
+- The first run of the check pass ended with ``invoked "break" outside of a
+  loop`` at the line that puts the guides back, after the router's step and
+  with an empty marker report. It had started while a comment of the script
+  was being rewritten, and the line it named is that of the rewritten file.
+  Two more runs on the same database, one with the guide restore under a
+  catch and one with the committed script, ended well with 0 markers; the
+  error did not come back, and its cause is taken to be that edit, without
+  proof.
+
+In the flow
+-----------
+
+``make top-grt`` now runs the four trunk passes and the check after the
+flow's global route, on a copy named ``5_1_clock.odb`` that goes back to
+``5_1_grt.odb`` only when every pass has ended well, so the detailed route
+starts from the fixed clock wires.
 
 Not run
 -------
 
 The detailed route of the signal nets around these clock wires has not
 run, so neither its markers nor the rule on a routed top are known. The
-wiring into the global route stage of ``flow/eqm_top/top.mk`` (passes
-trunk 0 to 3 and check after the global route, then the database back under
-its name) was written but is not committed.
+passes in the flow run at eight threads; this trial ran at three and seven.

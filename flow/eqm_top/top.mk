@@ -42,7 +42,7 @@ TOP_PLACE_INPUTS = $(TOP_STAMPS)/floorplan.hash $(TOP_LINK_SLOW_LIB) $(TOP_LINK_
   $(addprefix $(TOP_SCRIPTS)/,place_groups.tcl place_seeds.tcl gate_split.tcl scan_chains.tcl place_report.tcl)
 TOP_CTS_INPUTS = $(TOP_STAMPS)/place.hash $(addprefix $(TOP_SCRIPTS)/,cts_setup.tcl post_cts.tcl trunk.tcl gate_flatten.tcl stage_report.tcl)
 TOP_GLOBAL_ROUTE_INPUTS = $(TOP_STAMPS)/cts.hash \
-  $(addprefix $(TOP_SCRIPTS)/,route_rules.tcl net_names.tcl clock_layers.tcl post_global_route.tcl)
+  $(addprefix $(TOP_SCRIPTS)/,route_rules.tcl net_names.tcl clock_layers.tcl post_global_route.tcl clock_preroute.tcl)
 TOP_ROUTE_INPUTS = $(TOP_STAMPS)/global_route.hash
 TOP_ECO_INPUTS = $(TOP_STAMPS)/route.hash $(addprefix $(TOP_COMMON)/,route_extract.tcl route_eco.tcl padding.tcl stage_summary.tcl)
 TOP_FINAL_INPUTS = $(TOP_STAMPS)/eco.hash $(TOP_LINK_GDS) $(TOP_SCRIPTS)/final_rc.tcl
@@ -130,10 +130,24 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.hash $(TOP_RESULTS)/3_place.odb
 	$(TOP_ORFS) do-4_1_cts do-4_cts
 	@echo "top: clock tree done"
 
+# The clock nets are routed after the global route and before the signal
+# nets (clock_preroute.tcl), each pass in a session of its own, on a copy
+# of the global route's database, which goes back to its name only when
+# every pass has ended well.
+TOP_CLOCK_PASSES = trunk:0 trunk:1 trunk:2 trunk:3 check:
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/global_route.hash $(TOP_RESULTS)/4_cts.odb
 	@echo "top: global route"
 	@rm -f $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
 	$(TOP_ORFS) do-5_1_grt
+	mv $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_clock.odb
+	@for pass in $(TOP_CLOCK_PASSES); do \
+	  name=$${pass%%:*}; group=$${pass##*:}; \
+	  echo "top: clock pre-route, $$name pass $$group"; \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_SCRIPTS)/clock_preroute.tcl RUN_LOG_NAME_STEM=5_1_clock_$$name$$group \
+	    TOP_CLOCK_PASS=$$name TOP_CLOCK_GROUP=$$group || exit 1; \
+	done
+	mv $(TOP_RESULTS)/5_1_clock.odb $(TOP_RESULTS)/5_1_grt.odb
+	@grep -h "^Clock pre-route: .*rule\|^Clock pre-route: .*took\|^Clock pre-route: .*left to" $(TOP_LOGS)/5_1_clock_*.log
 	@echo "top: global route done"
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.hash $(TOP_RESULTS)/5_1_grt.odb

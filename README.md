@@ -182,12 +182,12 @@ Open:
   the estimate that padded it. The trunk's balance has to be set on routed
   (or at least globally routed) parasitics.
 - The clock-layer rule at the top: 4,247 shapes on the second routed top.
-  `flow/eqm_top/clock_preroute.tcl` routes the trunk nets before the signal
-  nets; in a trial on the global route of this layout its four trunk passes
-  left 65 shapes and no marker among the clock wires (run
-  2026-12-26-top-clock-preroute). It is not yet part of the flow, its check
-  pass ends on a Tcl error, and the detailed route around its wires has not
-  run.
+  `make top-grt` now routes the trunk nets after the global route and
+  before the signal nets (`flow/eqm_top/clock_preroute.tcl`); in a trial on
+  the global route of this layout its four trunk passes left 65 shapes and
+  its check found no marker among the clock wires and supplies (run
+  2026-12-26-top-clock-preroute). The detailed route around these wires has
+  not run.
 - The top was placed and its tree built against the partition views of run
   2026-12-25-link-clock-rules and signed off against those of run
   2026-12-26-link-clock-layers (same abstract); the next top run starts
