@@ -137,7 +137,24 @@ and leaves 65 such shapes.
 The skew through the hierarchy grew from 108.7 ps to 129.3 ps at SS. The
 flow's own estimate at the tree read 102.2 ps (late arrivals, placement
 parasitics); the earliest sink is a top register of link 0's crossbar and
-the latest the partition's credit engine in ``u_link5``.
+the latest the partition's credit engine in ``u_link5``. The check's latency
+by level (midway between early and late, func, SS)::
+
+    top      7392 sinks, latency 416.3 to 530.5 ps
+    u_link0  3764 sinks, latency 461.5 to 534.5 ps
+    u_link1  3764 sinks, latency 472.3 to 545.3 ps
+    u_link2  3764 sinks, latency 446.1 to 519.1 ps
+    u_link3  3764 sinks, latency 438.3 to 511.3 ps
+    u_link4  3764 sinks, latency 461.3 to 534.3 ps
+    u_link5  3764 sinks, latency 472.5 to 545.5 ps
+    u_link6  3764 sinks, latency 446.1 to 519.1 ps
+    u_link7  3764 sinks, latency 438.3 to 511.4 ps
+    worst slew 199.1 ps at clk_trunk_west_west/A
+
+Each partition spans 73 ps of its own; their clock pins differ by 34 ps
+(the plan's trunk skew is 30 ps); the top's own registers span 114 ps, more
+than the whole limit, so the top's region trees are the first thing to
+balance.
 
 Not run
 -------
