@@ -9,6 +9,10 @@ proc top_guide_layers {nets} {
     return [lsort -stride 2 -index 0 $count]
 }
 
+# Release the clock drivers held through the repair (route_rules.tcl)
+foreach inst $::top_clock_cells { $inst setDoNotTouch 0 }
+puts "Clock layers: [llength $::top_clock_cells] clock drivers released"
+
 puts "Clock layers: trunk guides before, by layer: [top_guide_layers $::top_trunk_nets]"
 
 # Route the trunk nets again, alone, on M5-M6

@@ -19,3 +19,21 @@ source $::env(TOP_FLOW)/clock_layers.tcl
 # of these wrapped the router's capacities round to ten times the tracks.
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.1
+
+# Keep the clock tree out of the global route's repair
+# Its setup repair swapped 15 clock buffers of the third layout to SLVT
+# (run 2026-12-26-top-balanced-tree), which made their regions early by an
+# amount that the tree's balance never saw. The drivers of every trunk and
+# leaf net are held for the repair and released after it
+# (post_global_route.tcl), so that the routed ECO can still size them.
+set ::top_clock_cells {}
+foreach net [concat $::top_trunk_nets $::top_leaf_nets] {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch]} continue
+        $inst setDoNotTouch 1
+        lappend ::top_clock_cells $inst
+    }
+}
+puts "Clock layers: [llength $::top_clock_cells] clock drivers held through the repair"
