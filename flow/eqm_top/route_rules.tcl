@@ -26,12 +26,25 @@ set_global_routing_layer_adjustment M3 0.1
 # amount that the tree's balance never saw. The drivers of every trunk and
 # leaf net are held for the repair and released after it
 # (post_global_route.tcl), so that the routed ECO can still size them.
+# Clock gates are not held; their own kind is kept from the repair by the
+# list of cells it may not use.
 set ::top_clock_cells {}
 foreach net [concat $::top_trunk_nets $::top_leaf_nets] {
     foreach iterm [$net getITerms] {
         if {![$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
         if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch]} continue
+        # A clock gate stays free: its enable and scan enable are signal
+        # pins, and the repair stops (RSZ-3006) where it cannot buffer
+        # before a held load.
+        set signal_input 0
+        foreach input [$inst getITerms] {
+            set input_net [$input getNet]
+            if {[$input isInputSignal] && $input_net ne "NULL" && [$input_net getSigType] ne "CLOCK"} {
+                set signal_input 1
+            }
+        }
+        if {$signal_input} continue
         $inst setDoNotTouch 1
         lappend ::top_clock_cells $inst
     }
