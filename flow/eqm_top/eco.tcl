@@ -71,6 +71,25 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
+
+# Take the tree builder's spacing rule off the clock nets
+# Read back from the database, the routed wires of the clock nets under
+# that rule (double spacing) carry router markers at their pins, against the
+# cells' own shapes and the rails, that the detailed route did not report.
+# On the routed third top the router's first step, with nothing changed and
+# nothing to route, found 6,001 markers in 30% of the die with the rule on
+# (stopped there) and 6 over the whole die with it off its 640 nets. In the
+# earlier probe that freed 190 signal nets, 10,004 of the 10,150 markers it
+# reported named a clock net under the rule. The wires stay as routed and
+# meet the default rule, which the nets routed again here also take.
+set ndr_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "top ECO: spacing rule taken off $ndr_nets clock nets"
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -603,22 +622,39 @@ dict for {name net} $nets {
 }
 puts "top ECO: [llength $changed] cells added, resized or moved, [llength [lsort -unique $left_nets]] nets of removed cells, [dict size $marked] nets left with violations, [dict size $nets] nets to route again"
 global_route -end_incremental
+# The database as the router takes it, for probes of the reroute
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
 
 # Route in single steps
 # The first step routes, in tiles of 28 gcells, only the nets without wires
 # (the router's incremental mode); each repair step then rips up and routes
 # again the nets at the markers, in tiles of 14 gcells with shifting
 # offsets and a rising marker cost, and passes over tiles without one.
+# A repair step can stop (DRT-1231) when a net's wire meets a pin inside a
+# tile that holds none of the pin's access points. In the first trial on
+# the third routed top this hit the scan-enable pin of a flop, on a net that
+# the repair had made, 13 minutes into the first repair step; the net had no
+# wire in the database, so freeing it and routing again from the first
+# step would only repeat the stop. The next repair step, on tiles shifted
+# by another offset, goes on from where the router stands instead, up to
+# four such stops.
 proc top_eco_route {report steps} {
   detailed_route -single_step_dr -output_drc $report -verbose 1
   drt::step_dr 28 0 3 8 0 64 0.95 3 1
   set cost 32
-  set offsets {0 -5 -10}
+  set offsets {0 -5 -10 -2 -7 -12}
+  set stops 0
   for {set index 0} {$index < $steps} {incr index} {
     set markers [drt::detailed_route_num_drvs]
     puts "top ECO: $markers markers before repair step $index"
     if {$markers == 0} break
-    drt::step_dr 14 [lindex $offsets [expr {$index % 3}]] 8 8 $cost 8 0.95 0 [expr {$index < 3}]
+    set offset [lindex $offsets [expr {$index % [llength $offsets]}]]
+    if {[catch {drt::step_dr 14 $offset 8 8 $cost 8 0.95 0 [expr {$index < 3}]} message]} {
+      if {[incr stops] > 4 || ![string match "*1231*" $message]} {
+        error $message
+      }
+      puts "top ECO: repair step $index stopped on DRT-1231 ($message), the next step goes on"
+    }
     set cost [expr {min(2 * $cost, 512)}]
   }
   set markers [drt::detailed_route_num_drvs]
@@ -626,9 +662,8 @@ proc top_eco_route {report steps} {
   return $markers
 }
 
-# The router can stop on a pin of an untouched net that lost its access
-# point next to a new cell (DRT-1231). The wires of that net come off too,
-# and the router runs again.
+# The sweep can stop the same way on a pin of a net that keeps its routed
+# wires; the wires of that net come off, and the router runs again.
 set report $::env(REPORTS_DIR)/5_eco_drc.rpt
 set markers -1
 for {set attempt 0} {$attempt < 6} {incr attempt} {
