@@ -34,9 +34,16 @@ ps at FF before), clock pin slew 79.2 ps on 5 pins (102.2 ps on 21),
 5 shorts, the DRC deck finding nothing, IR 0.42% and 0.70% at the bumps. The skew through the hierarchy did not come down: 134.6 ps at SS
 (129.3 before), 95.3 at TT, 72.0 at FF; the routed trunk is faster than its
 estimate at every stage, most on the branches with the most stages. The
-top's own ECO stage (`flow/eqm_top/eco.tcl`), which balances the clock and
-sizes the clock leaves on the routed wires, is written and its planning
-tried, but its reroute has not been seen to end. The figures below come
+top's own ECO stage (`flow/eqm_top/eco.tcl`) balances the clock, sizes the
+clock leaves and repairs on the routed wires. Its reroute had never ended
+because the clock nets kept the tree builder's double-spacing rule, under
+which the router, reading the routed wires back, finds thousands of false
+markers at clock pins (run 2026-12-26-top-eco-spacing-rule). With the rule
+taken off, its first router step leaves 4,032 markers instead of 19,084
+and its first repair step took them down by half at 60% of the die, but no trial has yet reached the end of
+the reroute. A fourth layout (leaf nets of the clock routed first, the
+tree's buffers held through the global route's repair) is in its detailed
+route, started from the global route. The figures below come
 from the runs named beside them (records in `runs/`).
 
 ## Targets and results
@@ -167,13 +174,20 @@ Open:
   reports). The top's ECO stage (`make top-eco`, `flow/eqm_top/eco.tcl`)
   sizes clock leaves for pin slew, plans clock delay and useful skew on the
   routed wires before it adds a cell, repairs, frees the nets over changed
-  cells and reroutes in the router's single steps. Tried on the second
-  layout, its reroute did not end: the router's incremental sweep left
-  21,353 markers, and a probe that changed no cell and freed 190 nets left
-  16,571, mostly M1 spacing between freed nets and neighbouring cells, so
-  the incremental route of freed nets against fixed neighbours is the
-  problem, not the ECO's edits. `make top-eco` on the third layout had not
-  ended when these figures were taken.
+  cells and reroutes in the router's single steps. Its reroute did not end
+  on the second and third layouts (19,084 to 21,353 markers after the
+  router's first step). The cause was the tree builder's double-spacing
+  rule on the clock nets, which the top, unlike the partition, kept: read
+  back in a new router session, the routed clock wires carry markers at
+  their pins that the detailed route never reported (6,001 in 30% of the
+  die with nothing changed, 6 with the rule off; run
+  2026-12-26-top-eco-spacing-rule). The ECO now takes the rule off. Two
+  trials on the third layout then left 4,032 and 12,738 markers after the
+  first step (6 and 3 threads) and the first repair step was halving them
+  when each was stopped, one by the router's DRT-1231 on a pin whose access
+  points lay outside a repair tile (the retry sweeps the die again), the
+  other for memory beside the fourth layout's route. The ECO's figures
+  after a routed end are not measured.
 - Top timing on the routed wires (third layout, no ECO): setup -123.5 ps at
   SS on 33 endpoints, the worst class a release register in the spine to
   the enable of a clock gate at a link edge (a data path of about 1,000 ps
@@ -188,21 +202,18 @@ Open:
   tree spreads 73 ps of the 100. The ECO's clock plan on routed parasitics
   is the answer in hand; its reroute has to work first.
 - The clock-layer rule at the top: 3,170 shapes on the third layout (4,247
-  on the second). The trunk nets, now routed before the signal nets in
-  `make top-grt`, account for 41; the other 3,129 are on leaf nets. Their
-  guides lie on M1 to M4, but the detailed route kept the clock layer range
-  M5 to M6 that the global route sets for every clock net and took them up
-  there. A clock range of M2 to M4 at the detailed route (commit 204c442)
-  left the router's first pass unchanged (41,256 markers, as before) and
-  was taken out again; `make top-grt` now runs the pre-route's leaf pass
-  first, which on this layout's global route routed the leaf nets with no
-  marker and no shape over the rule in 41 minutes at seven threads. It has
-  not yet run through the detailed route, and it restarts the top at the
-  global route.
+  on the second), 41 on trunk nets and 3,129 on leaf nets that the
+  detailed route took up to M5 and M6. `make top-grt` now routes the leaf
+  nets first in a pass of their own; on the fourth layout that pass ended
+  with 0 markers and 0 shapes over the rule, and the trunk passes with 43
+  trunk shapes over it (run 2026-12-26-top-eco-spacing-rule). The trunk
+  passes take two to three times as long with the leaf wires in place
+  (2,061 s for the first against 730). The fourth layout's detailed route
+  had not ended at this landing.
 - The global route's timing repair swapped 15 clock-tree buffers to SLVT on
-  the third layout, which moves their branches after the tree was
-  balanced; the repairs after the tree do not yet leave the clock cells
-  alone.
+  the third layout. From the fourth layout the tree's buffers (1,666) are
+  held through that repair; clock gates are not, because a held gate
+  stopped the repair on its scan-enable pin (RSZ-3006).
 - `flow/eqm_top/eco.tcl` repeats about 25 lines of the partition's
   `route_eco.tcl` (the record of the cells before the ECO and the nets in
   the router's markers). They stay apart while the signed-off partition's
