@@ -122,13 +122,16 @@ proc top_eco_delay {inst input count} {
   for {set index 0} {$index < $count} {incr index} {
     set net [[$inst findITerm $input] getNet]
     set bx [expr {max([$core xMin] / $dbu + 1.0, min([$core xMax] / $dbu - 2.0, $x / $dbu - 1.0 - $index))}]
+    # The net takes a name of its own: a net and a cell of one name made the
+    # parasitic reader take the net's nodes for the cell's pins (STA-1652 on
+    # 206 nodes in the first routed ECO of the third layout).
     insert_buffer -net [$net getName] -buffer_cell $::top_delay_buffer \
         -load_pins [list [top_eco_sta_pin $inst $input]] \
         -location [list $bx [expr {$y / $dbu}]] \
-        -buffer_name clk_eco_delay -net_name clk_eco_delay
+        -buffer_name clk_eco_delay -net_name clk_eco_delay_net
   }
   foreach net [$block getNets] {
-    if {[string match clk_eco_delay* [$net getName]]} { $net setSigType CLOCK }
+    if {[string match clk_eco_delay_net* [$net getName]]} { $net setSigType CLOCK }
   }
 }
 
