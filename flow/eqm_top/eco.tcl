@@ -70,6 +70,16 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $pins]
 }
 
+# Record the nets, and those that have wires
+set wired [dict create]
+set before_nets [dict create]
+foreach net [$block getNets] {
+  dict set before_nets [$net getName] 1
+  if {[$net getWire] ne "NULL"} {
+    dict set wired [$net getName] 1
+  }
+}
+
 remove_fillers
 
 # Take the tree builder's spacing rule off the clock nets
@@ -696,6 +706,23 @@ if {$markers < 0} {
   utl::error FLW 963 "top ECO routing stopped on pins without access points six times"
 }
 puts "top ECO: routed with $markers markers left (see $report)"
+
+# Every net that had wires, and every new net with two or more pins, has
+# wires again
+# The router counts markers, not nets left without a route: the first
+# ECO that routed clean on the third layout had left 1,603 clock nets
+# without wires, which sign-off then found open.
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+  set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  if {[dict exists $wired [$net getName]] || ($pins > 1 && ![dict exists $before_nets [$net getName]])} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted]} {
+  utl::error FLW 964 "top ECO: [llength $unrouted] nets without wires after the reroute: [lrange $unrouted 0 9]"
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect
