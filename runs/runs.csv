@@ -49,3 +49,8 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,no
 2026-12-26-top-balanced-tree,2026-12-26,de20848,eqm_top,global route and clock pre-route,-0.0841,-0.616,0.0100,0,0,,,14.27% of resources; 41 trunk shapes over the clock-layer rule after the trunk passes
 2026-12-26-top-balanced-tree,2026-12-26,de20848,eqm_top,detailed route,,,,,50,,,16 passes in 3 h 08 min at 12 threads; 21.5 GB; 24 markers in the spine x 350-400
 2026-12-26-top-balanced-tree,2026-12-26,de20848,eqm_top,sign-off on the routed wires (no ECO),-0.1235,-1.17,,,6,,,33 setup endpoints; hold passes; skew 134.6 ps SS and 95.3 TT (make clock-tree); clock pin slew 79.2 ps on 5 pins
+2026-12-26-top-eco-spacing-rule,2026-12-26,8bb51b1,eqm_top,ECO probe on the third layout,,,,,6,,,router's first step with nothing changed: 6 markers with the clock spacing rule off; 6001 in 30% of the die with it on
+2026-12-26-top-eco-spacing-rule,2026-12-26,8bb51b1,eqm_top,ECO trial on the third layout (6 threads),-0.0434,,0.0050,,4032,,,setup and hold after repair on extracted wires and estimates; markers after the first router step; stopped in the first repair step (DRT-1231) and for memory
+2026-12-26-top-eco-spacing-rule,2026-12-26,6c2635e,eqm_top,global route and clock pre-route (fourth layout),-0.0773,-0.588,0.0100,0,0,,,1666 tree buffers held through the repair; leaf pass 0 markers and 0 rule breaks; 43 trunk shapes over the rule; trunk passes 2061/2162/1540/1162 s
+2026-12-26-top-eco-spacing-rule,2026-12-26,cfbbb25,eqm_top,ECO on the third layout (12 threads),,,,,0,,,router markers after 6 repair steps (DRT-1231 stopped the first and the next went on); no net without wires; 26 min; 30.8 GB
+2026-12-26-top-eco-spacing-rule,2026-12-26,cfbbb25,eqm_top,sign-off after the ECO (third layout),-0.0629,-0.366,-0.0021,,0,,,24 passed; routing and LVS clean; 10 setup endpoints; skew 110.8 ps SS (make clock-tree); clock pin slew 82.2 ps on 2 pins; 101 slew pins; clock-layer rule 1829

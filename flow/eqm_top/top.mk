@@ -170,12 +170,16 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.hash $(TOP_RESULTS)/5_1_grt.odb
 	@echo "top: detailed route done"
 
 # The ECO takes the place of the flow's fill step, which only copies the
-# routed database on this platform, and writes 6_1_fill.odb.
+# routed database on this platform, and writes 6_1_fill.odb. Its reroute
+# runs at a fixed thread count of its own, as the detailed route does: on
+# the third layout it routed to 0 markers in 26 minutes at 12 threads, 30.8
+# GB (run 2026-12-26-top-eco-spacing-rule).
+TOP_ECO_THREADS ?= 12
 $(TOP_RESULTS)/6_1_fill.odb: $(TOP_STAMPS)/eco.hash $(TOP_RESULTS)/5_route.odb
-	@echo "top: repair and clean-up on the routed database"
+	@echo "top: repair and clean-up on the routed database at $(TOP_ECO_THREADS) threads"
 	@rm -f $(TOP_RESULTS)/6_*
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_COMMON)/route_extract.tcl RUN_LOG_NAME_STEM=5_4_extract
-	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(TOP_ORFS) NUM_CORES=$(TOP_ECO_THREADS) run RUN_SCRIPT=$(TOP_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	@echo "top: ECO done"
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_STAMPS)/final.hash $(TOP_RESULTS)/6_1_fill.odb

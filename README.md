@@ -12,7 +12,8 @@ the release counts and the AHB-Lite register block.
 
 ![eqm_top routed](runs/eqm_top_route.png)
 
-The picture is the routed top (run 2026-12-26-top-balanced-tree), M2 to M6: the
+The picture is the routed top after its ECO stage (run
+2026-12-26-top-eco-spacing-rule), M2 to M6: the
 eight partitions in two rows with their link edges outward, the spine
 between them with the release counts in its middle, the west column, and the
 edge strips. The routed partition alone is in `runs/eqm_link_route.png`.
@@ -23,7 +24,7 @@ edge strips. The routed partition alone is in `runs/eqm_link_route.png`.
 clock-layer ECO in `make link-eco`, which brings the project's clock-layer
 rule in it to 0 by its own count (1,041 before), and `make
 manufacturability` reads 0 there. The top `eqm_top` has been routed,
-streamed out with the partitions' GDS and run through `signoff run` three
+streamed out with the partitions' GDS and run through `signoff run` four
 times. The third layout (run 2026-12-26-top-balanced-tree: tree of commit
 de20848 with column buffers at the partition pins, repeaters on the trunk
 and early leaves raised; trunk nets routed before the signal nets; RTL of
@@ -38,12 +39,17 @@ top's own ECO stage (`flow/eqm_top/eco.tcl`) balances the clock, sizes the
 clock leaves and repairs on the routed wires. Its reroute had never ended
 because the clock nets kept the tree builder's double-spacing rule, under
 which the router, reading the routed wires back, finds thousands of false
-markers at clock pins (run 2026-12-26-top-eco-spacing-rule). With the rule
-taken off, its first router step leaves 4,032 markers instead of 19,084
-and its first repair step took them down by half at 60% of the die, but no trial has yet reached the end of
-the reroute. A fourth layout (leaf nets of the clock routed first, the
-tree's buffers held through the global route's repair) is in its detailed
-route, started from the global route. The figures below come
+markers at clock pins. With the rule taken off, the ECO on the third
+layout routed to 0 markers in 26 minutes at 12 threads (run
+2026-12-26-top-eco-spacing-rule). Measured there, `signoff run` passes 24
+checks, with routing and LVS clean; setup misses by 62.9 ps at SS on 10
+endpoints (123.5 ps on 33 before the ECO), hold by 2.1 ps at FF on one
+scan input, clock pin slew by 22.2 ps on 2 pins and slew on 101 pins, and
+the skew through the hierarchy reads 110.8 ps at SS against 100. A
+fourth layout (leaf nets of the clock routed first, the tree's buffers
+held through the global route's repair) has its global route and clock
+pre-route; its detailed route was killed for memory and has to run again.
+The figures below come
 from the runs named beside them (records in `runs/`).
 
 ## Targets and results
@@ -72,28 +78,29 @@ from the runs named beside them (records in `runs/`).
 | `clk_core` skew, `eqm_link` alone (signoff) | 100 ps through the hierarchy | 73.1 ps (71.4 ps before the clock-layer ECO) | 2026-12-26-link-clock-layers |
 | `clk_core` insertion delay, `eqm_link` alone | 600 ps through the hierarchy | at most 332 ps at SS | 2026-12-25-link-route |
 | `clk_core` skew and insertion through the hierarchy, flow estimate at the top's clock tree (late arrivals, SS, placement parasitics) | 100 ps, 600 ps | spread 95.7 ps, largest 605.3 ps; top registers alone 526.1 to 593.1 ps (504.8 to 599.2 on the second layout) | 2026-12-26-top-balanced-tree |
-| `clk_core` skew at the port registers (signoff clocks) | 55.6 ps | 45.2 ps at SS, 0 of 1,963 port registers over (57.2 ps on the second layout) | 2026-12-26-top-balanced-tree |
-| `clk_core` skew and insertion through the hierarchy (`make clock-tree`, routed top) | 100 ps, 600 ps | skew 134.6 ps SS, 95.3 TT, 72.0 FF; insertion 525.1 ps SS (second layout: 129.3 ps skew SS) | 2026-12-26-top-balanced-tree |
-| flat timing, both levels (`make flat-timing` checks, from the `make clock-tree` sessions, routed top, boundary nets joined) | slack 0 at SS and FF, both modes | setup -123.4 ps at SS (65 endpoints; -21.2 ps inside `u_link7`), hold +1.6 ps at FF and +13.5 ps at SS (second layout: -22.4 ps at FF); every loaded net has parasitics | 2026-12-26-top-balanced-tree |
+| `clk_core` skew at the port registers (signoff clocks) | 55.6 ps | third layout after the ECO: 44.1 ps at SS (45.2 ps before the ECO) | 2026-12-26-top-eco-spacing-rule |
+| `clk_core` skew and insertion through the hierarchy (`make clock-tree`, routed top) | 100 ps, 600 ps | third layout after the ECO: skew 110.8 ps SS, 80.4 TT, 63.3 FF; insertion 525.2 ps SS (before the ECO: 134.6 ps skew SS) | 2026-12-26-top-eco-spacing-rule |
+| flat timing, both levels (`make flat-timing` checks, from the `make clock-tree` sessions, routed top, boundary nets joined) | slack 0 at SS and FF, both modes | third layout after the ECO: setup -77.7 ps at SS (18 endpoints), hold -2.1 ps at FF and +5.6 ps at SS (before the ECO: -123.4 ps, +1.6 ps); every loaded net has parasitics | 2026-12-26-top-eco-spacing-rule |
 | SLVT share | at most 35% of cells | 8.04% of the block's cells | `make cells-and-area` on 2026-12-26-top-routed |
 | manufacturability, clock layers, partition | 0 | 0 (1,041 before the clock-layer ECO) | 2026-12-26-link-clock-layers, `make manufacturability` in 2026-12-26-top-routed |
 | manufacturability, padding | 0 | 0 in the partition and in the routed top | 2026-12-26-top-balanced-tree |
 | manufacturability, reserved M7 tracks | 0 | 0 in the partition (no M7) and in the routed top (367,251 M7, V6 and V7 shapes) | 2026-12-26-top-balanced-tree |
-| manufacturability, clock layers, top | 0 | 3,170 on the third routed top: 41 on trunk nets, 3,129 on leaf nets taken to M5 and M6 (4,247 on the second) | 2026-12-26-top-balanced-tree |
+| manufacturability, clock layers, top | 0 | 1,829 on the third layout after the ECO: 158 on trunk nets, 1,671 on leaf nets (3,170 before the ECO, 4,247 on the second layout) | 2026-12-26-top-eco-spacing-rule |
 | four-state reset (`make four-state`) | no unknown control output | 0 at both levels, with the RTL of commit d28399d (Icarus could not compile the release counts before it) | 2026-12-26-top-routed |
 | scan shift through every chain (`make scan-shift`) | every chain | every chain of both levels shifts through | 2026-12-26-top-routed |
 | channels between partitions | at most 12 um | 10.2 um (floorplan from the partition's abstract) | 2026-12-25-top-ir-partition |
 | top setup after placement repair | slack 0 | -19.35 ps (TNS -237 ps) | 2026-12-25-top-release-box |
 | top ports to their registers (`make port-distance`) | limits from the port budgets | every interface within; grant ready inputs 294 um of 450 | 2026-12-25-top-release-box |
 | top setup and hold after the clock tree | slack 0 | setup -82.8 ps after repair (TNS -0.33 ns, 13 endpoints, 8 of them release counts to a clock-gate enable); hold +9.9 ps at FF | 2026-12-26-top-balanced-tree |
-| top global route | no overflow | 0 overflow, 14.27% of resources; after its repair -84.1 ps on 15 endpoints, hold +10.0 ps; trunk nets routed first, 41 trunk shapes over the clock-layer rule | 2026-12-26-top-balanced-tree |
-| top detailed route | clean | 50 markers after its 15 passes (41,256 after pass 0, 2,719 after pass 3), 24 of them in the spine between x = 350 and 400 um; 3 h 08 min at 12 threads; the ECO stage has not yet run on it | 2026-12-26-top-balanced-tree |
+| top global route | no overflow | fourth layout: 0 overflow, 14.27% of resources; after its repair, with the tree's buffers held, -77.3 ps on 13 endpoints, hold +10.0 ps; leaf nets routed first with 0 shapes over the clock-layer rule, then the trunk with 43 (third layout: -84.1 ps on 15 endpoints, 41 trunk shapes, leaf nets left to the detailed route) | 2026-12-26-top-eco-spacing-rule |
+| top detailed route | clean | 50 markers after its 15 passes (41,256 after pass 0, 2,719 after pass 3), 24 of them in the spine between x = 350 and 400 um; 3 h 08 min at 12 threads | 2026-12-26-top-balanced-tree |
+| top ECO stage (`make top-eco`) on the routed top | clean | third layout: 0 router markers and no net without wires, 26 minutes at 12 threads, 30.8 GB; routing and LVS checks clean | 2026-12-26-top-eco-spacing-rule |
 | top static IR drop at the floorplan, partition abstract and 58.9 mW per partition (estimate) | 2.0% per rail (top share of 3%) | VDD 1.27%, VSS 1.23% | 2026-12-25-top-ir-partition |
-| top static IR drop at the bumps (signoff ir, partitions at their own run's power) | 2.0% per rail | VDD 0.42%, VSS 0.70% (1.58%, 1.49% on the second layout) | 2026-12-26-top-balanced-tree |
+| top static IR drop at the bumps (signoff ir, partitions at their own run's power) | 2.0% per rail | third layout after the ECO: VDD 1.58%, VSS 1.49% (0.42%, 0.70% before the ECO) | 2026-12-26-top-eco-spacing-rule |
 | `signoff run` of `eqm_link` | SIGNOFF PASS | SIGNOFF PASS, 28 checks, recorded in `runs/signoff.csv` | 2026-12-26-link-clock-layers |
-| top setup and hold, routed (signoff slack) | slack 0 | setup -123.5 ps at SS (33 of 16,481 endpoints), hold passes at every corner; before any repair on routed wires | 2026-12-26-top-balanced-tree |
-| top clock pin slew at TT (signoff clocks) | 60 ps | 79.2 ps, 5 of 7,490 pins over (102.2 ps on 21 on the second layout) | 2026-12-26-top-balanced-tree |
-| `signoff run` of `eqm_top` | SIGNOFF PASS | SIGNOFF FAIL, 22 passed (placement, ir, structure, equiv, crossings, gatesim, mutants, power, sdc and more), the DRC deck finding nothing; failed: drc on a stale pending row (since removed) and levels for want of the partition's run beside the output folder (passes with it); open: routing, lvs, slack, clocks, electrical, record | 2026-12-26-top-balanced-tree |
+| top setup and hold, routed (signoff slack) | slack 0 | third layout after the ECO: setup -62.9 ps at SS (10 of 16,481 endpoints), hold -2.1 ps at FF on 1 endpoint (before the ECO: -123.5 ps on 33, hold passing) | 2026-12-26-top-eco-spacing-rule |
+| top clock pin slew at TT (signoff clocks) | 60 ps | third layout after the ECO: 82.2 ps, 2 of 7,490 pins over (before the ECO: 79.2 ps on 5) | 2026-12-26-top-eco-spacing-rule |
+| `signoff run` of `eqm_top` | SIGNOFF PASS | third layout after the ECO: SIGNOFF FAIL, 24 passed (DRC, IR, levels, parasitics, structure, equiv, crossings, gatesim, mutants, power, sdc and more); failed: routing and lvs only on stale pending rows (both clean, rows since removed); open: slack, clocks, electrical, record | 2026-12-26-top-eco-spacing-rule |
 
 ## Test command
 
@@ -110,8 +117,9 @@ through global placement with its checks (unconstrained endpoints and
 unmatched constraints in each mode, macro legality, supplies), the floorplan
 and scan check against the planned floorplan and its bad cases, and `signoff
 run --early` on the placed partition and on the top's netlist. From a clean
-clone with an empty `HOME` it took 14 minutes 4 seconds on 14 cores at
-commit 58a9598, and passed.
+clone with an empty `HOME` it took 21 minutes 9 seconds on 3 cores (CPUs
+12 to 14, beside an ECO run) at commit cfbbb25, and passed; later commits
+change only the ECO's thread count and the documents.
 
 `make signoff` builds both levels to GDS and their hand-off views (`make
 views`: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC), runs
@@ -168,48 +176,43 @@ Closed:
 
 Open:
 
-- The top's SIGNOFF PASS. The third routed top (run
-  2026-12-26-top-balanced-tree) left 50 router markers after the router's
-  15 passes; the routing check counts 6 of them (5 shorts, which LVS also
-  reports). The top's ECO stage (`make top-eco`, `flow/eqm_top/eco.tcl`)
-  sizes clock leaves for pin slew, plans clock delay and useful skew on the
-  routed wires before it adds a cell, repairs, frees the nets over changed
-  cells and reroutes in the router's single steps. Its reroute did not end
-  on the second and third layouts (19,084 to 21,353 markers after the
-  router's first step). The cause was the tree builder's double-spacing
-  rule on the clock nets, which the top, unlike the partition, kept: read
-  back in a new router session, the routed clock wires carry markers at
-  their pins that the detailed route never reported (6,001 in 30% of the
-  die with nothing changed, 6 with the rule off; run
-  2026-12-26-top-eco-spacing-rule). The ECO now takes the rule off. Two
-  trials on the third layout then left 4,032 and 12,738 markers after the
-  first step (6 and 3 threads) and the first repair step was halving them
-  when each was stopped, one by the router's DRT-1231 on a pin whose access
-  points lay outside a repair tile (the retry sweeps the die again), the
-  other for memory beside the fourth layout's route. The ECO's figures
-  after a routed end are not measured.
-- Top timing on the routed wires (third layout, no ECO): setup -123.5 ps at
-  SS on 33 endpoints, the worst class a release register in the spine to
-  the enable of a clock gate at a link edge (a data path of about 1,000 ps
-  whose gate is clocked 128 ps before the launch with the derates); hold
-  passes; slew over its limit on 403 pins at SS; clock pin slew 79.2 ps at
-  TT on 5 pins against 60.
-- `clk_core` skew through the hierarchy: 134.6 ps at SS against 100 (95.3
-  TT, 72.0 FF); insertion 525.1 ps at SS passes. Repeating the trunk did not
-  make the tree's estimate hold: routed, every trunk stage is 5 to 10 ps
-  faster than estimated, so regions behind more stages come early (the
-  south strip 65 to 75 ps, spine3 up to 110 ps), and the partitions' own
-  tree spreads 73 ps of the 100. The ECO's clock plan on routed parasitics
-  is the answer in hand; its reroute has to work first.
-- The clock-layer rule at the top: 3,170 shapes on the third layout (4,247
-  on the second), 41 on trunk nets and 3,129 on leaf nets that the
-  detailed route took up to M5 and M6. `make top-grt` now routes the leaf
-  nets first in a pass of their own; on the fourth layout that pass ended
-  with 0 markers and 0 shapes over the rule, and the trunk passes with 43
-  trunk shapes over it (run 2026-12-26-top-eco-spacing-rule). The trunk
-  passes take two to three times as long with the leaf wires in place
-  (2,061 s for the first against 730). The fourth layout's detailed route
-  had not ended at this landing.
+- The top's SIGNOFF PASS. The third routed top after the ECO stage (run
+  2026-12-26-top-eco-spacing-rule) fails on setup (-62.9 ps at SS on 10
+  endpoints), hold (-2.1 ps at FF on one scan input), clock pin slew (82.2
+  ps at TT on 2 pins), slew (101 pins at SS) and the record row; routing
+  and LVS are clean. The ECO's reroute had never ended before, because the
+  top, unlike the partition, kept the tree builder's double-spacing rule
+  on the clock nets: read back in a new router session, the routed clock
+  wires carry markers at their pins that the detailed route never
+  reported (6,001 in 30% of the die with nothing changed, 6 with the rule
+  off). The ECO now takes the rule off, goes on after DRT-1231 in a repair
+  step, and stops when a net is left without wires; it then routed the
+  third layout to 0 markers in 26 minutes at 12 threads.
+- Top timing after the ECO: the worst setup class is still a release
+  register in the spine to the enable of a clock gate at a link edge (a
+  data path of about 1,000 ps whose gate is clocked early), with the input
+  `gnt6_ready` to a clock gate beside it; useful skew found room for only
+  3 of 31 endpoints. A fix at its cause (placement of the release counts,
+  or a register on the enable in the RTL, which restarts the top at
+  synthesis) is not yet chosen.
+- `clk_core` skew through the hierarchy after the ECO: 110.8 ps at SS
+  against 100 (80.4 TT, 63.3 FF; 134.6 SS before the ECO); insertion 525.2
+  ps at SS passes. The routed trunk is 5 to 10 ps a stage faster than its
+  estimate, so regions behind more stages come early, and the ECO's clock
+  plan raises leaves only within its 85 ps window. Flat timing over both
+  levels after the ECO: setup -77.7 ps at SS (18 endpoints), hold -2.1 ps
+  at FF.
+- The clock-layer rule at the top: 1,829 shapes after the ECO (3,170
+  before it on the third layout): the ECO's reroute keeps no layer bound
+  for the clock nets that it routes again. `make top-grt` now routes the
+  leaf nets first in a pass of their own; on the fourth layout that pass
+  ended with 0 markers and 0 shapes over the rule, and the trunk passes
+  with 43 trunk shapes over it. The trunk passes take two to three times
+  as long with the leaf wires in place (2,061 s for the first against 730).
+  The fourth layout's detailed route was killed for memory at 30% of its
+  second pass (33,527 markers after the first, 41,256 on the third
+  layout) while other runs shared the machine; its global route database
+  stands.
 - The global route's timing repair swapped 15 clock-tree buffers to SLVT on
   the third layout. From the fourth layout the tree's buffers (1,666) are
   held through that repair; clock gates are not, because a held gate
