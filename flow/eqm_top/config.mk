@@ -113,8 +113,8 @@ export DETAILED_ROUTE_END_ITERATION = 15
 # The top's ECO (eco.tcl) balances the clock on the routed parasitics
 # (TOP_ECO_CLOCK), raising each leaf whose registers arrive more than
 # TOP_ECO_CLOCK_WINDOW ps (late, slow) before the block's latest register,
-# then repairs setup and hold on the extracted wires, holding hold at the
-# fast corner 5 ps above its limit, and routes the changed and marked nets
+# then repairs setup and hold on the extracted wires, buffers long routed
+# wires, and routes the changed and marked nets
 # again in at most LINK_ECO_ROUTE_PASSES repair steps. The window leaves
 # room for the partitions' own tree (83 ps late at slow in their view).
 export TOP_ECO_CLOCK = 1
@@ -128,7 +128,25 @@ export TOP_ECO_PORT_SKEW = 40
 # Leaf drivers with a register clock pin over this slew (ps, slow, routed)
 # are sized up; 0 leaves them.
 export TOP_ECO_CLOCK_SLEW = 55
-export LINK_ECO_HOLD_MARGIN = 5
+# Nets that the ECO has not changed, with a pin over this slew (ps, slow,
+# routed), and such nets over TOP_ECO_WIRE_LENGTH um on failing setup
+# paths, get a buffer on their route (0 leaves them); the slew target is
+# 30 ps inside the limit of 320 for the reroute of the split nets.
+export TOP_ECO_WIRE_SLEW = 290
+export TOP_ECO_WIRE_LENGTH = 150
+export TOP_ECO_WIRE_BUFFER = BUFx6f_ASAP7_75t_L
+# Leaf clock nets that the ECO routes again get blockages on M5 to M7 over
+# their pins' box grown by this many um (negative: no blockages). Off: on
+# the third layout at 2 um, 83 leaf nets took 90,169 blockage pieces round
+# 8,204 holes for fixed clock wires and 4,571 more signal nets to route
+# again, and the router's first step reached 10% in 16.6 minutes at three
+# threads, against 6.8 minutes for the whole step at twelve without them
+# (run 2026-12-27-top-fourth-layout).
+export TOP_ECO_LEAF_MARGIN = -1
+# Hold at the fast corner is held this many ps above its limit: with 5,
+# sign-off read -2.1 ps after the reroute of the third layout's ECO (run
+# 2026-12-26-top-eco-spacing-rule), a drift of 7.1 ps.
+export LINK_ECO_HOLD_MARGIN = 10
 export LINK_ECO_SETUP = 1
 export LINK_ECO_ROUTE_PASSES = 12
 

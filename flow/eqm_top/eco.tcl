@@ -216,6 +216,7 @@ proc top_eco_plan_clock {window step} {
     }
   }
   set high [expr {max($top_high, $latest + $shift * $step + $tree_max)}]
+  set ::top_eco_high $high
   set target [expr {$high - $window}]
   set leaves 0
   set skipped 0
@@ -281,6 +282,25 @@ proc top_eco_port_registers {} {
   return [list $registers $mean]
 }
 
+# Delay buffers that a plan puts on the clock path of a pin, from the pin
+# up through its drivers to the port
+proc top_eco_planned_above {plan pin} {
+  set count 0
+  for {set level 0} {$level < 40} {incr level} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} break
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} break
+    set cell [get_cells -of_objects $driver]
+    set name [get_full_name $cell]
+    if {[dict exists $plan $name]} { incr count [lindex [dict get $plan $name] 1] }
+    set pin [get_pins -quiet -of_objects $cell -filter "name == A"]
+    if {![llength $pin]} { set pin [get_pins -quiet -of_objects $cell -filter "name == CLK"] }
+    if {[llength $pin] != 1} break
+  }
+  return $count
+}
+
 # Worst slack at a set of pins (slack_max or slack_min), or a large number
 proc top_eco_pin_slack {pins property} {
   set worst 1e9
@@ -301,7 +321,12 @@ proc top_eco_pin_slack {pins property} {
 # buffers ahead of it: as many as the miss needs after the clock plan, but
 # no more than the setup slack of the paths that its registers launch and
 # the hold slack of the paths that they, and a gate's enable, capture
-# allow, each less margin ps and less the plan's delay there.
+# allow, each less margin ps and less the plan's delay there. No register
+# may end up later than the latest arrival that the clock plan aims at
+# (::top_eco_high): on the third routed top the latest clock pin after the
+# ECO (g_link[3].u_crossbar.u_output.skid_data[0], skew 110.8 ps at slow
+# through the hierarchy, run 2026-12-26-top-eco-spacing-rule) sat under a
+# useful-skew delay buffer ahead of its clock gate.
 proc top_eco_plan_skew {plan step margin} {
   set block [ord::get_db_block]
   lassign [top_eco_port_registers] port_registers port_mean
@@ -370,6 +395,13 @@ proc top_eco_plan_skew {plan step margin} {
     }
     set need [expr {int(ceil((-$slack - ($own - $launch) * $step) / $step))}]
     set room [expr {min([top_eco_pin_slack $outputs slack_max], [top_eco_pin_slack $hold_pins slack_min]) - $margin - $own * $step}]
+    # Nor past the plan's latest arrival
+    foreach register $registers {
+      set clock_pin [get_pins -of_objects $register -filter "name == CLK"]
+      set predicted [expr {[top_late $clock_pin] + [top_eco_planned_above $plan $clock_pin] * $step}]
+      if {[get_full_name $register] eq $name} { set predicted [expr {$predicted + $own * $step}] }
+      set room [expr {min($room, $::top_eco_high - $predicted)}]
+    }
     # A port register may not move past the port registers' mean arrival
     # by more than the port skew allows
     foreach register $registers {
@@ -440,6 +472,193 @@ proc top_eco_clock_slew {limit} {
       $limit [dict size $worst] $resized $left]
 }
 
+# Long routed wires: buffers on the route
+# The resizer judges a wire by the Steiner tree of its pins, which runs
+# straight over the partitions, while the routed wire goes round them in
+# the channels. On the third routed top, wire17849 and wire17848 stand
+# 127 um apart and the wire between them runs 254 um (44 fF, 8 kOhm): 559
+# ps of slew at wire17848/A against 320. repair_design on the routed
+# parasitics, also with -max_wire_length 150 or a 25% slew margin, left
+# 201 to 245 pins over the limit, and sign-off read 101 over after the ECO
+# (run 2026-12-26-top-eco-spacing-rule). The same wires carry the worst
+# setup path (54 fF and 175 ps between place11335 and place11334).
+# After the repairs, each net that the ECO has not changed, with a load pin
+# over slew ps (slow, routed) or a driver over it, and each such net on a
+# failing setup path whose routed wire is longer than length um, gets one
+# buffer for its far loads, at the point of its own route whose distances
+# to the driver and to those loads are most nearly equal. The step runs
+# last, so that no repair reads the stale parasitics of a net it split.
+proc top_eco_wire_length {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return 0 }
+  set length 0
+  set iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set piece [odb::dbWirePathShape]
+  $iterator begin $wire
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $piece]} {
+      set shape [$piece cget -shape]
+      if {[$shape isVia]} continue
+      incr length [expr {max([$shape getDX], [$shape getDY]) - min([$shape getDX], [$shape getDY])}]
+    }
+  }
+  $iterator -delete
+  $path -delete
+  $piece -delete
+  return $length
+}
+
+# The point of a net's route, in dbu, whose distances to a and b are most
+# nearly equal
+proc top_eco_wire_point {net ax ay bx by} {
+  set best ""
+  set iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set piece [odb::dbWirePathShape]
+  $iterator begin [$net getWire]
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $piece]} {
+      set shape [$piece cget -shape]
+      if {[$shape isVia]} continue
+      set x0 [$shape xMin]; set y0 [$shape yMin]; set x1 [$shape xMax]; set y1 [$shape yMax]
+      set cx [expr {($x0 + $x1) / 2}]; set cy [expr {($y0 + $y1) / 2}]
+      if {$x1 - $x0 >= $y1 - $y0} {
+        set points [list [list $x0 $cy] [list $cx $cy] [list $x1 $cy]]
+      } else {
+        set points [list [list $cx $y0] [list $cx $cy] [list $cx $y1]]
+      }
+      foreach point $points {
+        lassign $point px py
+        set cost [expr {abs((abs($px - $ax) + abs($py - $ay)) - (abs($px - $bx) + abs($py - $by)))}]
+        if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $px $py] }
+      }
+    }
+  }
+  $iterator -delete
+  $path -delete
+  $piece -delete
+  return [lrange $best 1 2]
+}
+
+proc top_eco_pin_xy {pin} {
+  set block [ord::get_db_block]
+  set name [get_full_name $pin]
+  set slash [string last / $name]
+  if {[llength [get_ports -quiet $name]]} {
+    set bterm [$block findBTerm $name]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set inst [top_eco_db_inst [string range $name 0 [expr {$slash - 1}]]]
+  set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+  lassign [$iterm getAvgXY] ok x y
+  if {!$ok} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return [list $x $y]
+}
+
+# The database's net of a name that the timer writes
+proc top_eco_db_net {name} {
+  set block [ord::get_db_block]
+  foreach candidate [list $name [string map {\[ \\\[ \] \\\]} $name] [string map {\\ {}} $name]] {
+    set net [$block findNet $candidate]
+    if {$net ne "NULL"} { return $net }
+  }
+  return NULL
+}
+
+# A net whose cells the ECO has neither added nor resized
+proc top_eco_net_unchanged {net before} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc top_eco_routed_wires {before slew_target length_limit cell} {
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  # far loads to buffer, by net name
+  set far [dict create]
+  set slew_nets 0
+  set path_nets 0
+  # Nets with a slew over the target
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [$net getWire] eq "NULL"} continue
+    if {[llength [$net getBTerms]]} continue
+    if {[top_eco_wire_length $net] < 40 * $dbu || ![top_eco_net_unchanged $net $before]} continue
+    set sta_net [get_nets -quiet [$net getName]]
+    if {![llength $sta_net]} { set sta_net [get_nets -quiet [string map {\\ {}} [$net getName]]] }
+    if {![llength $sta_net]} continue
+    set driver [get_pins -quiet -of_objects $sta_net -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    set loads [get_pins -quiet -of_objects $sta_net -filter "direction == input"]
+    set over {}
+    foreach load $loads {
+      set slew [get_property $load slew_max]
+      if {$slew ne "" && $slew > $slew_target} { lappend over $load }
+    }
+    if {![llength $over]} {
+      set slew [get_property $driver slew_max]
+      if {$slew eq "" || $slew <= $slew_target} continue
+      # The driver is over: its loads beyond half of the farthest
+      lassign [top_eco_pin_xy $driver] dx dy
+      set distances [lmap load $loads {lassign [top_eco_pin_xy $load] lx ly; expr {abs($lx - $dx) + abs($ly - $dy)}}]
+      set reach [tcl::mathfunc::max {*}$distances]
+      foreach load $loads distance $distances {
+        if {$distance > $reach / 2} { lappend over $load }
+      }
+    }
+    if {[llength $over]} {
+      dict set far [$net getName] [list $driver $over]
+      incr slew_nets
+    }
+  }
+  # Long nets of failing setup paths
+  foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
+    set previous ""
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {$previous ne "" && [get_property $pin direction] eq "input" && [get_property $previous direction] eq "output"} {
+        set net [top_eco_db_net [get_full_name [get_nets -of_objects $pin]]]
+        if {$net ne "NULL" && ![dict exists $far [$net getName]] && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"
+            && ![$net isDoNotTouch] && ![llength [$net getBTerms]] && [$net getWire] ne "NULL"} {
+          if {[top_eco_wire_length $net] > $length_limit * $dbu && [top_eco_net_unchanged $net $before]} {
+            dict set far [$net getName] [list $previous [list $pin]]
+            incr path_nets
+          }
+        }
+      }
+      set previous $pin
+    }
+  }
+  # Buffer each net's far loads at a point of its route
+  set count 0
+  dict for {name entry} $far {
+    lassign $entry driver loads
+    set net [$block findNet $name]
+    lassign [top_eco_pin_xy $driver] dx dy
+    set sx 0; set sy 0
+    foreach load $loads { lassign [top_eco_pin_xy $load] lx ly; set sx [expr {$sx + $lx}]; set sy [expr {$sy + $ly}] }
+    set cx [expr {$sx / [llength $loads]}]; set cy [expr {$sy / [llength $loads]}]
+    lassign [top_eco_wire_point $net $dx $dy $cx $cy] px py
+    if {$px eq ""} {
+      utl::error FLW 965 "top ECO: $name has no wire to put a buffer on"
+    }
+    insert_buffer -net [get_full_name [get_nets -of_objects $driver]] -buffer_cell $cell -load_pins $loads \
+        -location [list [expr {$px / $dbu}] [expr {$py / $dbu}]] -buffer_name eco_wire -net_name eco_wire_net
+    incr count
+  }
+  puts "top ECO: routed wires, $slew_nets nets with a pin over $slew_target ps, $path_nets nets over $length_limit um on failing setup paths, $count buffers on their routes"
+}
+
 top_eco_report_clock "routed"
 if {$::env(TOP_ECO_CLOCK_SLEW) > 0} {
   top_eco_clock_slew $::env(TOP_ECO_CLOCK_SLEW)
@@ -461,6 +680,9 @@ if {$::env(LINK_ECO_SETUP)} {
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $::env(LINK_ECO_HOLD_MARGIN) -verbose
 set_dont_use $::env(DONT_USE_CELLS)
+if {$::env(TOP_ECO_WIRE_SLEW) > 0} {
+  top_eco_routed_wires $before $::env(TOP_ECO_WIRE_SLEW) $::env(TOP_ECO_WIRE_LENGTH) $::env(TOP_ECO_WIRE_BUFFER)
+}
 
 # Legalize only new and resized cells
 # Unchanged cells are locked around the legalizer, so that their wires stay.
@@ -628,6 +850,173 @@ dict for {name net} $over {
 }
 puts "top ECO: $over_count more nets with M1, V1 or M2 shapes over those cells"
 
+# Leaf nets routed again stay on M1 to M4
+# Every clock net that keeps its wires keeps them as the clock pre-route
+# laid them under the clock-layer rule, but the nets that the ECO routes
+# again took no layer bound: the leaf nets went up to M5 and M6 on
+# 1,671 shapes of 159 nets in the third layout's ECO (run
+# 2026-12-26-top-eco-spacing-rule), along guides that the global router
+# gives every clock net on M5 and M6. Each leaf net to route again gets a
+# blockage on M5 to M7 over its pins' box, grown by TOP_ECO_LEAF_MARGIN um,
+# and is routed globally in the signal range, so that its guides go round
+# the blockage. Signal nets with M5 to M7 shapes in such a box are routed
+# again too, and the blockage leaves a hole round each shape of a clock
+# net that keeps its wires there, since the router reports a marker
+# between a blockage and a fixed wire (1,735 in a trial of the leaf pass
+# of the clock pre-route). The blockages come off after the reroute.
+proc top_eco_is_leaf {net} {
+  if {[$net getSigType] ne "CLOCK"} { return 0 }
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && ![$master isBlock] && [[$iterm getMTerm] getName] eq "CLK"
+        && ![string match ICG* [$master getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Shapes of a net's wire on routing levels 5 to 7, as {level x0 y0 x1 y1}
+proc top_eco_upper_shapes {net} {
+  set shapes {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return $shapes }
+  set iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set piece [odb::dbWirePathShape]
+  $iterator begin $wire
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $piece]} {
+      set shape [$piece cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        set levels [list [[$via getBottomLayer] getRoutingLevel] [[$via getTopLayer] getRoutingLevel]]
+      } else {
+        set levels [list [[$shape getTechLayer] getRoutingLevel]]
+      }
+      foreach level $levels {
+        if {$level >= 5 && $level <= 7} {
+          lappend shapes [list $level [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+      }
+    }
+  }
+  $iterator -delete
+  $path -delete
+  $piece -delete
+  return $shapes
+}
+
+proc top_eco_subtract {pieces cut} {
+  lassign $cut cx0 cy0 cx1 cy1
+  set result {}
+  foreach piece $pieces {
+    lassign $piece x0 y0 x1 y1
+    if {$cx0 >= $x1 || $cx1 <= $x0 || $cy0 >= $y1 || $cy1 <= $y0} {
+      lappend result $piece
+      continue
+    }
+    if {$cx0 > $x0} { lappend result [list $x0 $y0 $cx0 $y1] }
+    if {$cx1 < $x1} { lappend result [list $cx1 $y0 $x1 $y1] }
+    set mx0 [expr {max($x0, $cx0)}]
+    set mx1 [expr {min($x1, $cx1)}]
+    if {$cy0 > $y0} { lappend result [list $mx0 $y0 $mx1 $cy0] }
+    if {$cy1 < $y1} { lappend result [list $mx0 $cy1 $mx1 $y1] }
+  }
+  return $result
+}
+
+set leaf_obstructions {}
+set leaf_rerouted {}
+if {$::env(TOP_ECO_LEAF_MARGIN) >= 0} {
+  set tech [ord::get_db_tech]
+  set grow [expr {int($::env(TOP_ECO_LEAF_MARGIN) * $dbu)}]
+  set boxes {}
+  dict for {name net} $nets {
+    if {![top_eco_is_leaf $net]} continue
+    lappend leaf_rerouted $net
+    set x0 ""
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      if {$x0 eq ""} {
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+      } else {
+        set x0 [expr {min($x0, [$box xMin])}]; set y0 [expr {min($y0, [$box yMin])}]
+        set x1 [expr {max($x1, [$box xMax])}]; set y1 [expr {max($y1, [$box yMax])}]
+      }
+    }
+    if {$x0 ne ""} {
+      lappend boxes [list [expr {$x0 - $grow}] [expr {$y0 - $grow}] [expr {$x1 + $grow}] [expr {$y1 + $grow}]]
+    }
+  }
+  # Index the boxes by 10 um bins
+  set bin [expr {10 * int($dbu)}]
+  set bins [dict create]
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+      for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+        dict lappend bins "$bx,$by" $box
+      }
+    }
+  }
+  # Signal nets with upper shapes in a box come off; the upper shapes of
+  # clock nets that keep their wires make holes
+  set leaf_signals 0
+  set holes {5 {} 6 {} 7 {}}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $nets [$net getName]] || [$net getWire] eq "NULL"} continue
+    set clock [expr {[$net getSigType] eq "CLOCK"}]
+    foreach shape [top_eco_upper_shapes $net] {
+      lassign $shape level sx0 sy0 sx1 sy1
+      set hit 0
+      for {set bx [expr {$sx0 / $bin}]} {!$hit && $bx <= $sx1 / $bin} {incr bx} {
+        for {set by [expr {$sy0 / $bin}]} {!$hit && $by <= $sy1 / $bin} {incr by} {
+          if {![dict exists $bins "$bx,$by"]} continue
+          foreach box [dict get $bins "$bx,$by"] {
+            lassign $box x0 y0 x1 y1
+            if {$sx1 > $x0 && $sx0 < $x1 && $sy1 > $y0 && $sy0 < $y1} {
+              set hit 1
+              break
+            }
+          }
+        }
+      }
+      if {!$hit} continue
+      if {$clock} {
+        set layer [$tech findRoutingLayer $level]
+        set keep [expr {[$layer getSpacing] + [$layer getWidth]}]
+        dict lappend holes $level [list [expr {$sx0 - $keep}] [expr {$sy0 - $keep}] [expr {$sx1 + $keep}] [expr {$sy1 + $keep}]]
+      } else {
+        dict set nets [$net getName] $net
+        incr leaf_signals
+        break
+      }
+    }
+  }
+  foreach level {5 6 7} {
+    set layer [$tech findRoutingLayer $level]
+    foreach box $boxes {
+      set pieces [list $box]
+      foreach hole [dict get $holes $level] {
+        set pieces [top_eco_subtract $pieces $hole]
+      }
+      foreach piece $pieces {
+        lassign $piece x0 y0 x1 y1
+        if {$x1 > $x0 && $y1 > $y0} {
+          lappend leaf_obstructions [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1]
+        }
+      }
+    }
+  }
+  # The global route takes these nets in the signal range
+  foreach net $leaf_rerouted {
+    $net setSigType SIGNAL
+  }
+  puts "top ECO: [llength $leaf_rerouted] leaf nets to route again under [llength $leaf_obstructions] blockages on M5-M7, $leaf_signals more signal nets with M5-M7 shapes in their boxes, [llength [concat {*}[dict values $holes]]] holes for fixed clock wires"
+}
+
 dict for {name net} $nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -635,6 +1024,9 @@ dict for {name net} $nets {
 }
 puts "top ECO: [llength $changed] cells added, resized or moved, [llength [lsort -unique $left_nets]] nets of removed cells, [dict size $marked] nets left with violations, [dict size $nets] nets to route again"
 global_route -end_incremental
+foreach net $leaf_rerouted {
+  $net setSigType CLOCK
+}
 # The database as the router takes it, for probes of the reroute
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
 
@@ -706,6 +1098,16 @@ if {$markers < 0} {
   utl::error FLW 963 "top ECO routing stopped on pins without access points six times"
 }
 puts "top ECO: routed with $markers markers left (see $report)"
+foreach obstruction $leaf_obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
+if {[llength $leaf_rerouted]} {
+  set upper 0
+  foreach net $leaf_rerouted {
+    incr upper [llength [top_eco_upper_shapes $net]]
+  }
+  puts "top ECO: $upper M5-M7 shapes on the [llength $leaf_rerouted] leaf nets routed again"
+}
 
 # Every net that had wires, and every new net with two or more pins, has
 # wires again
