@@ -54,3 +54,5 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,no
 2026-12-26-top-eco-spacing-rule,2026-12-26,6c2635e,eqm_top,global route and clock pre-route (fourth layout),-0.0773,-0.588,0.0100,0,0,,,1666 tree buffers held through the repair; leaf pass 0 markers and 0 rule breaks; 43 trunk shapes over the rule; trunk passes 2061/2162/1540/1162 s
 2026-12-26-top-eco-spacing-rule,2026-12-26,cfbbb25,eqm_top,ECO on the third layout (12 threads),,,,,0,,,router markers after 6 repair steps (DRT-1231 stopped the first and the next went on); no net without wires; 26 min; 30.8 GB
 2026-12-26-top-eco-spacing-rule,2026-12-26,cfbbb25,eqm_top,sign-off after the ECO (third layout),-0.0629,-0.366,-0.0021,,0,,,24 passed; routing and LVS clean; 10 setup endpoints; skew 110.8 ps SS (make clock-tree); clock pin slew 82.2 ps on 2 pins; 101 slew pins; clock-layer rule 1829
+2026-12-27-top-fourth-layout,2026-12-27,570fe09,eqm_top,detailed route (fourth layout),-0.1183,-1.1508,-0.0038,,149,,,16 passes (33527 markers after pass 0); 4 h 21 min at 12 threads; 25.2 GB; timing from the ECO's log on the flow's extraction; clock spread 97.5 ps through the hierarchy (late slow)
+2026-12-27-top-fourth-layout,2026-12-27,925a183,eqm_top,ECO (fourth layout),-0.0432,,0.0100,,1,,,setup and hold after repair on extracted wires and estimates; 187 buffers on long routed wires; 3563 nets routed again; 1 M2 short left after 12 repair steps; 45 min; 31.8 GB

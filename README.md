@@ -12,8 +12,8 @@ the release counts and the AHB-Lite register block.
 
 ![eqm_top routed](runs/eqm_top_route.png)
 
-The picture is the routed top after its ECO stage (run
-2026-12-26-top-eco-spacing-rule), M2 to M6: the
+The picture is the routed fourth layout of the top after its ECO stage
+(run 2026-12-27-top-fourth-layout), M2 to M6: the
 eight partitions in two rows with their link edges outward, the spine
 between them with the release counts in its middle, the west column, and the
 edge strips. The routed partition alone is in `runs/eqm_link_route.png`.
@@ -45,11 +45,17 @@ layout routed to 0 markers in 26 minutes at 12 threads (run
 checks, with routing and LVS clean; setup misses by 62.9 ps at SS on 10
 endpoints (123.5 ps on 33 before the ECO), hold by 2.1 ps at FF on one
 scan input, clock pin slew by 22.2 ps on 2 pins and slew on 101 pins, and
-the skew through the hierarchy reads 110.8 ps at SS against 100. A
+the skew through the hierarchy reads 110.8 ps at SS against 100. The
 fourth layout (leaf nets of the clock routed first, the tree's buffers
-held through the global route's repair) has its global route and clock
-pre-route; its detailed route was killed for memory and has to run again.
-The figures below come
+held through the global route's repair) routed in 4 h 21 min to 149
+markers, and its clock came out of the route with a spread of 97.5 ps
+through the hierarchy (late, slow, the flow's extraction; 122.6 ps on the
+third layout). Its ECO, now with a buffer on each long routed wire that
+the resizer's straight-line view misses and useful skew bounded by the
+clock plan, routed the 3,563 changed and marked nets to 1 marker, an M2
+short between `_14698_` and `_29261_` (run 2026-12-27-top-fourth-layout).
+Its sign-off run had not ended at this commit; the sign-off figures below
+are still the third layout's. The figures below come
 from the runs named beside them (records in `runs/`).
 
 ## Targets and results
@@ -93,8 +99,8 @@ from the runs named beside them (records in `runs/`).
 | top ports to their registers (`make port-distance`) | limits from the port budgets | every interface within; grant ready inputs 294 um of 450 | 2026-12-25-top-release-box |
 | top setup and hold after the clock tree | slack 0 | setup -82.8 ps after repair (TNS -0.33 ns, 13 endpoints, 8 of them release counts to a clock-gate enable); hold +9.9 ps at FF | 2026-12-26-top-balanced-tree |
 | top global route | no overflow | fourth layout: 0 overflow, 14.27% of resources; after its repair, with the tree's buffers held, -77.3 ps on 13 endpoints, hold +10.0 ps; leaf nets routed first with 0 shapes over the clock-layer rule, then the trunk with 43 (third layout: -84.1 ps on 15 endpoints, 41 trunk shapes, leaf nets left to the detailed route) | 2026-12-26-top-eco-spacing-rule |
-| top detailed route | clean | 50 markers after its 15 passes (41,256 after pass 0, 2,719 after pass 3), 24 of them in the spine between x = 350 and 400 um; 3 h 08 min at 12 threads | 2026-12-26-top-balanced-tree |
-| top ECO stage (`make top-eco`) on the routed top | clean | third layout: 0 router markers and no net without wires, 26 minutes at 12 threads, 30.8 GB; routing and LVS checks clean | 2026-12-26-top-eco-spacing-rule |
+| top detailed route | clean | fourth layout: 149 markers after its 16 passes (33,527 after pass 0, 1,446 after pass 3), 4 h 21 min at 12 threads, 25.2 GB (third layout: 50 markers, 3 h 08 min) | 2026-12-27-top-fourth-layout |
+| top ECO stage (`make top-eco`) on the routed top | clean | fourth layout: 1 router marker left (an M2 short), no net without wires, 3,563 nets routed again, 45 minutes with the extraction at 12 threads, 31.8 GB (third layout: 0 markers, 26 minutes) | 2026-12-27-top-fourth-layout |
 | top static IR drop at the floorplan, partition abstract and 58.9 mW per partition (estimate) | 2.0% per rail (top share of 3%) | VDD 1.27%, VSS 1.23% | 2026-12-25-top-ir-partition |
 | top static IR drop at the bumps (signoff ir, partitions at their own run's power) | 2.0% per rail | third layout after the ECO: VDD 1.58%, VSS 1.49% (0.42%, 0.70% before the ECO) | 2026-12-26-top-eco-spacing-rule |
 | `signoff run` of `eqm_link` | SIGNOFF PASS | SIGNOFF PASS, 28 checks, recorded in `runs/signoff.csv` | 2026-12-26-link-clock-layers |
