@@ -129,12 +129,75 @@ partitions' GDS merged (2 minutes).
 Sign-off of the fourth layout
 -----------------------------
 
-``signoff run signoff/eqm_top.toml`` on this final database (the
-partition's recorded run beside its output folder) and the project's own
-checks (``make clock-tree manufacturability flat-timing``) were started
-after the final stage. At this record's first commit they had not ended;
-the sign-off figures in the README and in ``signoff/pending`` are still
-those of the third layout (run 2026-12-26-top-eco-spacing-rule).
+``signoff run signoff/eqm_top.toml --out <folder>`` on the final database
+(CPUs 0 to 14; the partition's recorded run beside its output folder),
+and the project's own checks beside it (``make clock-tree manufacturability
+flat-timing``, CPUs 10 to 14):
+
+============ ======================================== ========================
+check        fourth layout after the ECO              third layout after the
+                                                      ECO
+============ ======================================== ========================
+slack        setup -106.1 ps at SS, 12 of 16,481      -62.9 ps, 10 endpoints;
+             endpoints; hold -1.2 ps at FF on 1 (the  hold -2.1 ps on the
+             same scan input)                         same scan input
+clocks       clock pin slew 81.3 ps at TT on 2 pins   82.2 ps on 2 pins
+             (the same leaf); port-register skew
+             passes
+electrical   slew over 320 ps on 49 pins at SS,       101 pins, 564.4 ps
+             worst 516.9 ps; capacitance passes
+lvs          4 shorts                                 clean
+routing      4 M2 shorts (the one router marker and   clean
+             three at fixed clock wires); 3 corner-
+             spacing breaks on M3 and M4, each a
+             clock net against a signal net
+ir           passes: VDD 1.58%, VSS 1.49% at the      1.58%, 1.49%
+             bumps against 2.0%
+drc          not ended at this record's commit        passes
+============ ======================================== ========================
+
+Own checks on the same database:
+
+- ``make clock-tree``: skew 100.1 ps at SS against 100 (110.8 on the third
+  layout), 74.3 at TT (80.4), 65.8 at FF (63.3); insertion 541.5 ps at SS
+  (525.2). The pair is ``g_link[5].u_gnt_edge.skid_data[7]`` and a register
+  of ``u_link2``'s credit engine.
+- ``make manufacturability``: clock-layer rule 135 shapes at the top
+  (1,829 on the third layout after its ECO): 81 on 35 trunk nets, 54 on 11
+  leaf nets; padding and the reserved M7 tracks 0; the partition 0.
+- ``make flat-timing``: setup -125.1 ps at SS on 31 endpoints (-77.7 on
+  18), hold -1.2 ps at FF on one endpoint.
+
+What the figures say:
+
+- The leaf pass of the clock pre-route and the held tree buffers gave a
+  clock that needed no leaf delays (spread 97.5 ps as routed against 122.6)
+  and brought the skew through the hierarchy to 100.1 ps and the
+  clock-layer rule from 1,829 to 135 shapes.
+- The long-wire step halved the slew pins (49 from 101) but put a BUFx6f
+  in the middle of wires that BUFx16f and BUFx12f cells drive, after the
+  setup repair: the worst setup path, ``gnt6_ready`` to
+  ``_54639_/ENA``, runs through ``wire13574`` (BUFx16f), the new
+  ``eco_wire23909`` (BUFx6f, 97.8 ps into 21.5 fF) and ``wire13573``.
+  The step's buffer should follow the driver's size and run before the
+  setup repair, with the parasitics of the split nets estimated rather
+  than left stale.
+- The hold miss stayed on the same scan input (out_data[52] of
+  ``g_link[2].g_mid.u_enq_mid`` to ``update_amount[12]/SI`` of
+  ``g_link[0].u_crossbar``) although the hold repair held 10 ps. The net
+  (``_03609_``) now holds only the scan input and ``load_slew23611``, a
+  buffer that ``repair_design`` put on its long functional load before the
+  hold repair; the hold repair then timed the net on its routed
+  parasitics, which still hold the whole old wire, so it saw a slow QN
+  where the final layout has a fast one. Nets that a repair splits keep
+  stale parasitics through the later repairs of the ECO.
+- Three of the four shorts are clock wires that the pre-route laid FIXED,
+  against a cell or a net that the ECO changed; the router does not check a
+  fixed wire, and the ECO takes off only signal nets over changed cells.
+  Clock nets over changed cells must come off too.
+- Slew and the clock pin slew remain at leaves and wires that the ECO
+  does not split (the clock leaf with 10 registers spread over a link's
+  area is already a BUFx16f).
 
 The picture ``runs/eqm_top_route.png`` is this layout's final GDS, M2 to
 M6.

@@ -54,8 +54,11 @@ third layout). Its ECO, now with a buffer on each long routed wire that
 the resizer's straight-line view misses and useful skew bounded by the
 clock plan, routed the 3,563 changed and marked nets to 1 marker, an M2
 short between `_14698_` and `_29261_` (run 2026-12-27-top-fourth-layout).
-Its sign-off run had not ended at this commit; the sign-off figures below
-are still the third layout's. The figures below come
+Measured there, the skew through the hierarchy is 100.1 ps at SS (110.8
+on the third layout) and the clock-layer rule counts 135 shapes (1,829),
+but setup misses by 106.1 ps at SS (62.9), the route has 4 shorts and 3
+spacing breaks where the ECO met clock wires fixed by the pre-route, and
+slew is over on 49 pins (101). The figures below come
 from the runs named beside them (records in `runs/`).
 
 ## Targets and results
@@ -85,13 +88,13 @@ from the runs named beside them (records in `runs/`).
 | `clk_core` insertion delay, `eqm_link` alone | 600 ps through the hierarchy | at most 332 ps at SS | 2026-12-25-link-route |
 | `clk_core` skew and insertion through the hierarchy, flow estimate at the top's clock tree (late arrivals, SS, placement parasitics) | 100 ps, 600 ps | spread 95.7 ps, largest 605.3 ps; top registers alone 526.1 to 593.1 ps (504.8 to 599.2 on the second layout) | 2026-12-26-top-balanced-tree |
 | `clk_core` skew at the port registers (signoff clocks) | 55.6 ps | third layout after the ECO: 44.1 ps at SS (45.2 ps before the ECO) | 2026-12-26-top-eco-spacing-rule |
-| `clk_core` skew and insertion through the hierarchy (`make clock-tree`, routed top) | 100 ps, 600 ps | third layout after the ECO: skew 110.8 ps SS, 80.4 TT, 63.3 FF; insertion 525.2 ps SS (before the ECO: 134.6 ps skew SS) | 2026-12-26-top-eco-spacing-rule |
-| flat timing, both levels (`make flat-timing` checks, from the `make clock-tree` sessions, routed top, boundary nets joined) | slack 0 at SS and FF, both modes | third layout after the ECO: setup -77.7 ps at SS (18 endpoints), hold -2.1 ps at FF and +5.6 ps at SS (before the ECO: -123.4 ps, +1.6 ps); every loaded net has parasitics | 2026-12-26-top-eco-spacing-rule |
+| `clk_core` skew and insertion through the hierarchy (`make clock-tree`, routed top) | 100 ps, 600 ps | fourth layout after the ECO: skew 100.1 ps SS, 74.3 TT, 65.8 FF; insertion 541.5 ps SS (third layout after its ECO: 110.8 ps skew SS) | 2026-12-27-top-fourth-layout |
+| flat timing, both levels (`make flat-timing` checks, from the `make clock-tree` sessions, routed top, boundary nets joined) | slack 0 at SS and FF, both modes | fourth layout after the ECO: setup -125.1 ps at SS (31 endpoints), hold -1.2 ps at FF (third layout after its ECO: -77.7 ps, -2.1 ps); every loaded net has parasitics | 2026-12-27-top-fourth-layout |
 | SLVT share | at most 35% of cells | 8.04% of the block's cells | `make cells-and-area` on 2026-12-26-top-routed |
 | manufacturability, clock layers, partition | 0 | 0 (1,041 before the clock-layer ECO) | 2026-12-26-link-clock-layers, `make manufacturability` in 2026-12-26-top-routed |
 | manufacturability, padding | 0 | 0 in the partition and in the routed top | 2026-12-26-top-balanced-tree |
 | manufacturability, reserved M7 tracks | 0 | 0 in the partition (no M7) and in the routed top (367,251 M7, V6 and V7 shapes) | 2026-12-26-top-balanced-tree |
-| manufacturability, clock layers, top | 0 | 1,829 on the third layout after the ECO: 158 on trunk nets, 1,671 on leaf nets (3,170 before the ECO, 4,247 on the second layout) | 2026-12-26-top-eco-spacing-rule |
+| manufacturability, clock layers, top | 0 | 135 on the fourth layout after the ECO: 81 on 35 trunk nets, 54 on 11 leaf nets (1,829 on the third layout after its ECO, 4,247 on the second layout) | 2026-12-27-top-fourth-layout |
 | four-state reset (`make four-state`) | no unknown control output | 0 at both levels, with the RTL of commit d28399d (Icarus could not compile the release counts before it) | 2026-12-26-top-routed |
 | scan shift through every chain (`make scan-shift`) | every chain | every chain of both levels shifts through | 2026-12-26-top-routed |
 | channels between partitions | at most 12 um | 10.2 um (floorplan from the partition's abstract) | 2026-12-25-top-ir-partition |
@@ -102,10 +105,10 @@ from the runs named beside them (records in `runs/`).
 | top detailed route | clean | fourth layout: 149 markers after its 16 passes (33,527 after pass 0, 1,446 after pass 3), 4 h 21 min at 12 threads, 25.2 GB (third layout: 50 markers, 3 h 08 min) | 2026-12-27-top-fourth-layout |
 | top ECO stage (`make top-eco`) on the routed top | clean | fourth layout: 1 router marker left (an M2 short), no net without wires, 3,563 nets routed again, 45 minutes with the extraction at 12 threads, 31.8 GB (third layout: 0 markers, 26 minutes) | 2026-12-27-top-fourth-layout |
 | top static IR drop at the floorplan, partition abstract and 58.9 mW per partition (estimate) | 2.0% per rail (top share of 3%) | VDD 1.27%, VSS 1.23% | 2026-12-25-top-ir-partition |
-| top static IR drop at the bumps (signoff ir, partitions at their own run's power) | 2.0% per rail | third layout after the ECO: VDD 1.58%, VSS 1.49% (0.42%, 0.70% before the ECO) | 2026-12-26-top-eco-spacing-rule |
+| top static IR drop at the bumps (signoff ir, partitions at their own run's power) | 2.0% per rail | fourth layout after the ECO: VDD 1.58%, VSS 1.49% (the same on the third layout after its ECO; 0.42%, 0.70% before it) | 2026-12-27-top-fourth-layout |
 | `signoff run` of `eqm_link` | SIGNOFF PASS | SIGNOFF PASS, 28 checks, recorded in `runs/signoff.csv` | 2026-12-26-link-clock-layers |
-| top setup and hold, routed (signoff slack) | slack 0 | third layout after the ECO: setup -62.9 ps at SS (10 of 16,481 endpoints), hold -2.1 ps at FF on 1 endpoint (before the ECO: -123.5 ps on 33, hold passing) | 2026-12-26-top-eco-spacing-rule |
-| top clock pin slew at TT (signoff clocks) | 60 ps | third layout after the ECO: 82.2 ps, 2 of 7,490 pins over (before the ECO: 79.2 ps on 5) | 2026-12-26-top-eco-spacing-rule |
+| top setup and hold, routed (signoff slack) | slack 0 | fourth layout after the ECO: setup -106.1 ps at SS (12 of 16,481 endpoints), hold -1.2 ps at FF on 1 endpoint (third layout after its ECO: -62.9 ps on 10, -2.1 ps) | 2026-12-27-top-fourth-layout |
+| top clock pin slew at TT (signoff clocks) | 60 ps | fourth layout after the ECO: 81.3 ps, 2 of 7,490 pins over, one leaf (third layout after its ECO: 82.2 ps on 2) | 2026-12-27-top-fourth-layout |
 | `signoff run` of `eqm_top` | SIGNOFF PASS | third layout after the ECO: SIGNOFF FAIL, 24 passed (DRC, IR, levels, parasitics, structure, equiv, crossings, gatesim, mutants, power, sdc and more); failed: routing and lvs only on stale pending rows (both clean, rows since removed); open: slack, clocks, electrical, record | 2026-12-26-top-eco-spacing-rule |
 
 ## Test command
@@ -181,43 +184,55 @@ Closed:
 
 Open:
 
-- The top's SIGNOFF PASS. The third routed top after the ECO stage (run
-  2026-12-26-top-eco-spacing-rule) fails on setup (-62.9 ps at SS on 10
-  endpoints), hold (-2.1 ps at FF on one scan input), clock pin slew (82.2
-  ps at TT on 2 pins), slew (101 pins at SS) and the record row; routing
-  and LVS are clean. The ECO's reroute had never ended before, because the
-  top, unlike the partition, kept the tree builder's double-spacing rule
-  on the clock nets: read back in a new router session, the routed clock
-  wires carry markers at their pins that the detailed route never
-  reported (6,001 in 30% of the die with nothing changed, 6 with the rule
-  off). The ECO now takes the rule off, goes on after DRT-1231 in a repair
-  step, and stops when a net is left without wires; it then routed the
-  third layout to 0 markers in 26 minutes at 12 threads.
-- Top timing after the ECO: the worst setup class is still a release
-  register in the spine to the enable of a clock gate at a link edge (a
-  data path of about 1,000 ps whose gate is clocked early), with the input
-  `gnt6_ready` to a clock gate beside it; useful skew found room for only
-  3 of 31 endpoints. A fix at its cause (placement of the release counts,
-  or a register on the enable in the RTL, which restarts the top at
-  synthesis) is not yet chosen.
-- `clk_core` skew through the hierarchy after the ECO: 110.8 ps at SS
-  against 100 (80.4 TT, 63.3 FF; 134.6 SS before the ECO); insertion 525.2
-  ps at SS passes. The routed trunk is 5 to 10 ps a stage faster than its
-  estimate, so regions behind more stages come early, and the ECO's clock
-  plan raises leaves only within its 85 ps window. Flat timing over both
-  levels after the ECO: setup -77.7 ps at SS (18 endpoints), hold -2.1 ps
-  at FF.
-- The clock-layer rule at the top: 1,829 shapes after the ECO (3,170
-  before it on the third layout): the ECO's reroute keeps no layer bound
-  for the clock nets that it routes again. `make top-grt` now routes the
-  leaf nets first in a pass of their own; on the fourth layout that pass
-  ended with 0 markers and 0 shapes over the rule, and the trunk passes
-  with 43 trunk shapes over it. The trunk passes take two to three times
-  as long with the leaf wires in place (2,061 s for the first against 730).
-  The fourth layout's detailed route was killed for memory at 30% of its
-  second pass (33,527 markers after the first, 41,256 on the third
-  layout) while other runs shared the machine; its global route database
-  stands.
+- The top's SIGNOFF PASS. The fourth routed top after the ECO stage (run
+  2026-12-27-top-fourth-layout) fails on setup (-106.1 ps at SS on 12
+  endpoints), hold (-1.2 ps at FF on one scan input), clock pin slew (81.3
+  ps at TT on 2 pins of one leaf), slew (49 pins at SS), routing (4 M2
+  shorts and 3 corner-spacing breaks) and LVS (the same 4 shorts), and the
+  record row. The third layout after its ECO routed clean, with setup at
+  -62.9 ps and 101 slew pins.
+- The ECO's long-wire step (new in commit 925a183) halved the slew pins,
+  but it puts a BUFx6f on wires that larger buffers drive and runs after
+  the setup repair: the worst setup path (`gnt6_ready` to the clock-gate
+  enable `_54639_/ENA`) now runs through one of its buffers. Next: size
+  its buffer after the driver and run it before the setup repair.
+- Nets that a repair in the ECO splits keep their old routed parasitics
+  through the later repairs: the hold repair saw the scan input
+  `update_amount[12]/SI` of `g_link[0].u_crossbar` behind the whole old
+  wire of a net that `repair_design` had split, and it misses by 1.2 ps
+  after the reroute with a 10 ps margin.
+- Clock wires that the pre-route fixed are not checked by the router, and
+  the ECO takes off only signal nets over the cells it changes: three of
+  the four shorts and the three corner-spacing breaks are clock wires
+  against changed cells or rerouted signal nets. Clock nets over changed
+  cells must come off too, or the clock wires must be freed for the ECO's
+  reroute.
+- Top timing after the ECO: besides the port input `gnt6_ready`, the worst
+  setup class is still a release register in the spine to the enable of a
+  clock gate at a link edge (a data path of about 1,000 ps whose gate is
+  clocked early); useful skew found room for 5 of 39 endpoints. A fix at
+  its cause (placement of the release counts, or a register on the enable
+  in the RTL, which restarts the top at synthesis) is not yet chosen.
+- `clk_core` skew through the hierarchy on the fourth layout after the
+  ECO: 100.1 ps at SS against 100 (74.3 TT, 65.8 FF); insertion 541.5 ps.
+  The leaf pass of the clock pre-route brought the routed spread to 97.5
+  ps before the ECO (122.6 on the third layout). Flat timing over both
+  levels: setup -125.1 ps at SS (31 endpoints), hold -1.2 ps at FF.
+- Clock pin slew: the leaf `clknet_1_0_0_clk_region_spine3_regs`, a
+  BUFx16f with 10 registers spread over a link's area, reads 81.3 ps at
+  TT; sizing cannot help it, the leaf must be split.
+- The clock-layer rule at the top: 135 shapes on the fourth layout after
+  the ECO (81 on 35 trunk nets, 54 on 11 leaf nets; 1,829 on the third
+  layout after its ECO). The ECO's reroute keeps no layer bound for the
+  clock nets that it routes again. Blockages over the rerouted leaf nets
+  (written, `TOP_ECO_LEAF_MARGIN`, off) made the router's first step ten
+  times slower in a trial; the clock's ECO changes (leaf sizing, delay
+  buffers) belong before the clock pre-route instead, on the pre-routed
+  clock's own parasitics.
+- The detailed route of the fourth layout took 4 h 21 min and ended at
+  149 markers, its last passes slower while the markers barely moved; the
+  trunk passes of the clock pre-route stall for about 13 minutes each on
+  20-odd markers.
 - The global route's timing repair swapped 15 clock-tree buffers to SLVT on
   the third layout. From the fourth layout the tree's buffers (1,666) are
   held through that repair; clock gates are not, because a held gate
