@@ -141,9 +141,9 @@ check        fourth layout after the ECO              third layout after the
 slack        setup -106.1 ps at SS, 12 of 16,481      -62.9 ps, 10 endpoints;
              endpoints; hold -1.2 ps at FF on 1 (the  hold -2.1 ps on the
              same scan input)                         same scan input
-clocks       clock pin slew 81.3 ps at TT on 2 pins   82.2 ps on 2 pins
-             (the same leaf); port-register skew
-             passes
+clocks       clock pin slew 81.3 ps at TT on 2 pins   82.2 ps on 2 pins;
+             (the same leaf); port-register skew      port skew 44.1 ps
+             37.0 ps at SS passes
 electrical   slew over 320 ps on 49 pins at SS,       101 pins, 564.4 ps
              worst 516.9 ps; capacitance passes
 lvs          4 shorts                                 clean
@@ -153,7 +153,12 @@ routing      4 M2 shorts (the one router marker and   clean
              clock net against a signal net
 ir           passes: VDD 1.58%, VSS 1.49% at the      1.58%, 1.49%
              bumps against 2.0%
-drc          not ended at this record's commit        passes
+drc          passes (the deck on 396 of 1,980            passes
+             windows)
+levels       passes                                   passes
+verdict      SIGNOFF FAIL, 24 passed; failed:         FAIL, 24 passed
+             routing, lvs; open: slack, clocks,
+             electrical, record
 ============ ======================================== ========================
 
 Own checks on the same database:

@@ -87,7 +87,7 @@ from the runs named beside them (records in `runs/`).
 | `clk_core` skew, `eqm_link` alone (signoff) | 100 ps through the hierarchy | 73.1 ps (71.4 ps before the clock-layer ECO) | 2026-12-26-link-clock-layers |
 | `clk_core` insertion delay, `eqm_link` alone | 600 ps through the hierarchy | at most 332 ps at SS | 2026-12-25-link-route |
 | `clk_core` skew and insertion through the hierarchy, flow estimate at the top's clock tree (late arrivals, SS, placement parasitics) | 100 ps, 600 ps | spread 95.7 ps, largest 605.3 ps; top registers alone 526.1 to 593.1 ps (504.8 to 599.2 on the second layout) | 2026-12-26-top-balanced-tree |
-| `clk_core` skew at the port registers (signoff clocks) | 55.6 ps | third layout after the ECO: 44.1 ps at SS (45.2 ps before the ECO) | 2026-12-26-top-eco-spacing-rule |
+| `clk_core` skew at the port registers (signoff clocks) | 55.6 ps | fourth layout after the ECO: 37.0 ps at SS (third layout after its ECO: 44.1 ps) | 2026-12-27-top-fourth-layout |
 | `clk_core` skew and insertion through the hierarchy (`make clock-tree`, routed top) | 100 ps, 600 ps | fourth layout after the ECO: skew 100.1 ps SS, 74.3 TT, 65.8 FF; insertion 541.5 ps SS (third layout after its ECO: 110.8 ps skew SS) | 2026-12-27-top-fourth-layout |
 | flat timing, both levels (`make flat-timing` checks, from the `make clock-tree` sessions, routed top, boundary nets joined) | slack 0 at SS and FF, both modes | fourth layout after the ECO: setup -125.1 ps at SS (31 endpoints), hold -1.2 ps at FF (third layout after its ECO: -77.7 ps, -2.1 ps); every loaded net has parasitics | 2026-12-27-top-fourth-layout |
 | SLVT share | at most 35% of cells | 8.04% of the block's cells | `make cells-and-area` on 2026-12-26-top-routed |
@@ -109,7 +109,7 @@ from the runs named beside them (records in `runs/`).
 | `signoff run` of `eqm_link` | SIGNOFF PASS | SIGNOFF PASS, 28 checks, recorded in `runs/signoff.csv` | 2026-12-26-link-clock-layers |
 | top setup and hold, routed (signoff slack) | slack 0 | fourth layout after the ECO: setup -106.1 ps at SS (12 of 16,481 endpoints), hold -1.2 ps at FF on 1 endpoint (third layout after its ECO: -62.9 ps on 10, -2.1 ps) | 2026-12-27-top-fourth-layout |
 | top clock pin slew at TT (signoff clocks) | 60 ps | fourth layout after the ECO: 81.3 ps, 2 of 7,490 pins over, one leaf (third layout after its ECO: 82.2 ps on 2) | 2026-12-27-top-fourth-layout |
-| `signoff run` of `eqm_top` | SIGNOFF PASS | third layout after the ECO: SIGNOFF FAIL, 24 passed (DRC, IR, levels, parasitics, structure, equiv, crossings, gatesim, mutants, power, sdc and more); failed: routing and lvs only on stale pending rows (both clean, rows since removed); open: slack, clocks, electrical, record | 2026-12-26-top-eco-spacing-rule |
+| `signoff run` of `eqm_top` | SIGNOFF PASS | fourth layout after the ECO: SIGNOFF FAIL, 24 passed (DRC, IR, levels, parasitics, structure, equiv, crossings, gatesim, mutants, power, sdc and more); failed: routing, lvs (4 shorts, 3 spacing breaks); open: slack, clocks, electrical, record (third layout after its ECO: the same 24, routing and LVS clean) | 2026-12-27-top-fourth-layout |
 
 ## Test command
 
@@ -239,7 +239,11 @@ Open:
   stopped the repair on its scan-enable pin (RSZ-3006).
 - `flow/eqm_top/eco.tcl` repeats about 25 lines of the partition's
   `route_eco.tcl` (the record of the cells before the ECO and the nets in
-  the router's markers). They stay apart while the signed-off partition's
+  the router's markers), and since commit 925a183 the box subtraction of
+  `clock_preroute.tcl`, the wire-shape walk of `clock_layer_eco.tcl` and
+  `scripts/manufacturability.tcl`, and its own walk over M1 and M2 shapes
+  once more; a shared file waits for the next change to the clock
+  pre-route, which restarts the top at the global route. They stay apart while the signed-off partition's
   ECO script is unchanged, since any change to it reruns the partition's
   ECO and everything after it.
 - `make signoff` has run to its verdict lines on a build that already held
