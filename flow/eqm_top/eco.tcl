@@ -652,7 +652,19 @@ proc top_eco_routed_wires {before slew_target length_limit cell} {
     if {$px eq ""} {
       utl::error FLW 965 "top ECO: $name has no wire to put a buffer on"
     }
-    insert_buffer -net [get_full_name [get_nets -of_objects $driver]] -buffer_cell $cell -load_pins $loads \
+    # The buffer takes the driver's own cell where the driver is a buffer:
+    # on the fourth layout a BUFx6f in the middle of a wire driven by a
+    # BUFx16f put 97.8 ps into the worst setup path (run
+    # 2026-12-27-top-fourth-layout)
+    set buffer $cell
+    if {![get_property $driver is_port]} {
+      set driver_cell [get_property [get_cells -of_objects $driver] ref_name]
+      if {[string match BUF* $driver_cell] && [string compare $driver_cell $cell] != 0
+          && [lsearch -exact [lindex $::top_eco_sizes 1] [regsub {_ASAP7_75t_.*} $driver_cell {_ASAP7_75t_L}]] > [lsearch -exact [lindex $::top_eco_sizes 1] $cell]} {
+        set buffer $driver_cell
+      }
+    }
+    insert_buffer -net [get_full_name [get_nets -of_objects $driver]] -buffer_cell $buffer -load_pins $loads \
         -location [list [expr {$px / $dbu}] [expr {$py / $dbu}]] -buffer_name eco_wire -net_name eco_wire_net
     incr count
   }
@@ -1023,6 +1035,78 @@ dict for {name net} $nets {
   }
 }
 puts "top ECO: [llength $changed] cells added, resized or moved, [llength [lsort -unique $left_nets]] nets of removed cells, [dict size $marked] nets left with violations, [dict size $nets] nets to route again"
+# Rewrite a net's wire with every path of the given type (as the clock
+# pre-route's top_set_wire_type, but without the paths' spacing rule, which
+# the ECO takes off the clock nets). The decoder gives no access to a
+# patch's extent, so the patches are read from the wire's raw data.
+proc top_eco_set_wire_type {net type} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  set patches {}
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    if {([$wire getOpcode $index] & 31) == 14} {
+      lappend patches [lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}]
+    }
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set items {}
+  set patch 0
+  set same 1
+  while {[set opcode [$decoder next]] != 12} {
+    switch $opcode {
+      0 {
+        lappend items [list path [$decoder getLayer]]
+        if {[$decoder getWireType] ne $type} {
+          set same 0
+        }
+      }
+      4 {lappend items [concat point [$decoder getPoint]]}
+      5 {lappend items [concat point [$decoder getPoint_ext]]}
+      6 {lappend items [list block_via [$decoder getVia]]}
+      7 {lappend items [list via [$decoder getTechVia]]}
+      8 {
+        lappend items [concat rect [lindex $patches $patch]]
+        incr patch
+      }
+      11 {}
+      default {utl::error FLW 973 "[$net getName] holds wire opcode $opcode, which the ECO cannot copy"}
+    }
+  }
+  if {$same} {
+    return 0
+  }
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  foreach item $items {
+    switch [lindex $item 0] {
+      path {$encoder newPath {*}[linsert [lrange $item 1 end] 1 $type]}
+      point {$encoder addPoint {*}[lrange $item 1 end]}
+      via {$encoder addTechVia [lindex $item 1]}
+      block_via {$encoder addVia [lindex $item 1]}
+      rect {$encoder addRect {*}[lrange $item 1 end]}
+    }
+  }
+  $encoder end
+  return 1
+}
+
+# The clock wires of the pre-route come free for the reroute
+# The pre-route writes them FIXED, and the router neither checks a fixed
+# wire nor moves it: on the fourth layout three shorts and three
+# corner-spacing breaks after the ECO were clock wires against cells that
+# the ECO changed or signal nets that it routed again (run
+# 2026-12-27-top-fourth-layout). As routed wires they are checked, and
+# moved only at a marker.
+set freed_clock 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && ![$net isSpecial]} {
+    incr freed_clock [top_eco_set_wire_type $net ROUTED]
+  }
+}
+puts "top ECO: wires of $freed_clock clock nets set from FIXED to ROUTED"
 global_route -end_incremental
 foreach net $leaf_rerouted {
   $net setSigType CLOCK
