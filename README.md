@@ -126,8 +126,8 @@ through global placement with its checks (unconstrained endpoints and
 unmatched constraints in each mode, macro legality, supplies), the floorplan
 and scan check against the planned floorplan and its bad cases, and `signoff
 run --early` on the placed partition and on the top's netlist. From a clean
-clone with an empty `HOME` it took 13 minutes 55 seconds on 14 cores at
-commit 8447477, and passed.
+clone with an empty `HOME` it took 17 minutes 32 seconds on 14 cores at
+commit 6aa9158, with the top's ECO running beside it, and passed.
 
 `make signoff` builds both levels to GDS and their hand-off views (`make
 views`: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC), runs
