@@ -204,5 +204,54 @@ What the figures say:
   does not split (the clock leaf with 10 registers spread over a link's
   area is already a BUFx16f).
 
-The picture ``runs/eqm_top_route.png`` is this layout's final GDS, M2 to
-M6.
+The ECO again, with two fixes (commit 337cb86)
+----------------------------------------------
+
+Two causes read above were fixed in ``eco.tcl`` and the ECO run again on
+the same routed database (``make top-eco TOP_CPUS=0-13``, 12 threads, with
+CI running beside it):
+
+- the long-wire buffer takes the driver's cell where the driver is a
+  larger buffer than BUFx6f;
+- the pre-route's clock wires go from FIXED to ROUTED before the reroute
+  (2,071 clock nets), so that the router checks them and may move them at
+  a marker.
+
+Planning and repairs read as in the first ECO (584 cells changed, 3,565
+nets to route again). Router: 6,078 markers after the first step; repair
+steps 0 and 1 stopped on DRT-1231 at the same two pins, then 172, 23 and
+0 markers. 31.5 GB at the peak.
+
+``signoff run signoff/eqm_top.toml --only slack,clocks,electrical,routing,lvs``
+on its final database, and ``make manufacturability``:
+
+=================== =================================== =====================
+check               ECO of 337cb86                      ECO of 925a183
+=================== =================================== =====================
+slack               setup -68.2 ps at SS on 11          -106.1 ps on 12;
+                    endpoints (``gnt6_ready`` to        hold -1.2 ps
+                    ``_54639_/ENA``); hold -1.3 ps at
+                    FF on the same scan input
+electrical          49 slew pins at SS, worst 472.8 ps  49, 516.9 ps
+                    (``place11287/A``)
+clocks              clock pin slew 81.2 ps at TT on 2   81.3 ps on 2 pins
+                    pins; port-register skew passes
+routing             clean (fails only on the pending    4 M2 shorts, 3 corner-
+                    row of the first ECO, now removed)  spacing breaks
+lvs                 clean (the same)                    4 shorts
+make clock-tree     skew 100.2 ps SS, 74.3 TT, 65.9     100.1, 74.3, 65.8;
+                    FF; insertion 541.8 ps              541.5 ps
+make flat-timing    setup -88.9 ps SS on 25 endpoints;  -125.1 ps on 31;
+                    hold -1.3 ps FF                     -1.2 ps
+clock-layer rule    249 shapes: 136 on 68 trunk nets,   135: 81 trunk, 54 leaf
+                    113 on 19 leaf nets
+=================== =================================== =====================
+
+Freeing the clock wires lets the router move them at its markers with no
+layer bound, so the clock-layer count rose from 135 to 249; the fix that
+keeps both is to make no clock change after the pre-route.
+
+The picture ``runs/eqm_top_route.png`` is the final GDS after the ECO of
+commit 925a183, M2 to M6; the ECO of 337cb86 changes it only in detail.
+The full ``signoff run`` (DRC, IR, levels and the rest) was not repeated
+after the ECO of 337cb86.

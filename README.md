@@ -54,11 +54,16 @@ third layout). Its ECO, now with a buffer on each long routed wire that
 the resizer's straight-line view misses and useful skew bounded by the
 clock plan, routed the 3,563 changed and marked nets to 1 marker, an M2
 short between `_14698_` and `_29261_` (run 2026-12-27-top-fourth-layout).
-Measured there, the skew through the hierarchy is 100.1 ps at SS (110.8
-on the third layout) and the clock-layer rule counts 135 shapes (1,829),
-but setup misses by 106.1 ps at SS (62.9), the route has 4 shorts and 3
-spacing breaks where the ECO met clock wires fixed by the pre-route, and
-slew is over on 49 pins (101). The figures below come
+Measured by the full sign-off run after that ECO, the skew through the
+hierarchy is 100.1 ps at SS (110.8 on the third layout) and the
+clock-layer rule counts 135 shapes (1,829), but setup misses by 106.1 ps
+at SS (62.9), the route has 4 shorts and 3 spacing breaks where the ECO
+met clock wires fixed by the pre-route, and slew is over on 49 pins
+(101). The ECO of commit 337cb86 (long-wire buffers after the driver's
+size, clock wires freed for the reroute) routed to 0 markers; on it
+routing and LVS are clean, setup misses by 68.2 ps on 11 endpoints and
+hold by 1.3 ps on one scan input, skew reads 100.2 ps, and the clock-layer
+rule rises to 249 shapes. The figures below come
 from the runs named beside them (records in `runs/`).
 
 ## Targets and results
@@ -88,13 +93,13 @@ from the runs named beside them (records in `runs/`).
 | `clk_core` insertion delay, `eqm_link` alone | 600 ps through the hierarchy | at most 332 ps at SS | 2026-12-25-link-route |
 | `clk_core` skew and insertion through the hierarchy, flow estimate at the top's clock tree (late arrivals, SS, placement parasitics) | 100 ps, 600 ps | spread 95.7 ps, largest 605.3 ps; top registers alone 526.1 to 593.1 ps (504.8 to 599.2 on the second layout) | 2026-12-26-top-balanced-tree |
 | `clk_core` skew at the port registers (signoff clocks) | 55.6 ps | fourth layout after the ECO: 37.0 ps at SS (third layout after its ECO: 44.1 ps) | 2026-12-27-top-fourth-layout |
-| `clk_core` skew and insertion through the hierarchy (`make clock-tree`, routed top) | 100 ps, 600 ps | fourth layout after the ECO: skew 100.1 ps SS, 74.3 TT, 65.8 FF; insertion 541.5 ps SS (third layout after its ECO: 110.8 ps skew SS) | 2026-12-27-top-fourth-layout |
-| flat timing, both levels (`make flat-timing` checks, from the `make clock-tree` sessions, routed top, boundary nets joined) | slack 0 at SS and FF, both modes | fourth layout after the ECO: setup -125.1 ps at SS (31 endpoints), hold -1.2 ps at FF (third layout after its ECO: -77.7 ps, -2.1 ps); every loaded net has parasitics | 2026-12-27-top-fourth-layout |
+| `clk_core` skew and insertion through the hierarchy (`make clock-tree`, routed top) | 100 ps, 600 ps | fourth layout after the ECO of commit 337cb86: skew 100.2 ps SS, 74.3 TT, 65.9 FF; insertion 541.8 ps SS (after the ECO of 925a183: 100.1 ps; third layout after its ECO: 110.8 ps) | 2026-12-27-top-fourth-layout |
+| flat timing, both levels (`make flat-timing` checks, from the `make clock-tree` sessions, routed top, boundary nets joined) | slack 0 at SS and FF, both modes | fourth layout after the ECO of commit 337cb86: setup -88.9 ps at SS (25 endpoints), hold -1.3 ps at FF (after the ECO of 925a183: -125.1 ps; third layout after its ECO: -77.7 ps, -2.1 ps); every loaded net has parasitics | 2026-12-27-top-fourth-layout |
 | SLVT share | at most 35% of cells | 8.04% of the block's cells | `make cells-and-area` on 2026-12-26-top-routed |
 | manufacturability, clock layers, partition | 0 | 0 (1,041 before the clock-layer ECO) | 2026-12-26-link-clock-layers, `make manufacturability` in 2026-12-26-top-routed |
 | manufacturability, padding | 0 | 0 in the partition and in the routed top | 2026-12-26-top-balanced-tree |
 | manufacturability, reserved M7 tracks | 0 | 0 in the partition (no M7) and in the routed top (367,251 M7, V6 and V7 shapes) | 2026-12-26-top-balanced-tree |
-| manufacturability, clock layers, top | 0 | 135 on the fourth layout after the ECO: 81 on 35 trunk nets, 54 on 11 leaf nets (1,829 on the third layout after its ECO, 4,247 on the second layout) | 2026-12-27-top-fourth-layout |
+| manufacturability, clock layers, top | 0 | 249 on the fourth layout after the ECO of commit 337cb86, which frees the clock wires for its reroute: 136 on 68 trunk nets, 113 on 19 leaf nets (135 after the ECO of 925a183 with the clock wires fixed; 1,829 on the third layout after its ECO) | 2026-12-27-top-fourth-layout |
 | four-state reset (`make four-state`) | no unknown control output | 0 at both levels, with the RTL of commit d28399d (Icarus could not compile the release counts before it) | 2026-12-26-top-routed |
 | scan shift through every chain (`make scan-shift`) | every chain | every chain of both levels shifts through | 2026-12-26-top-routed |
 | channels between partitions | at most 12 um | 10.2 um (floorplan from the partition's abstract) | 2026-12-25-top-ir-partition |
@@ -107,9 +112,9 @@ from the runs named beside them (records in `runs/`).
 | top static IR drop at the floorplan, partition abstract and 58.9 mW per partition (estimate) | 2.0% per rail (top share of 3%) | VDD 1.27%, VSS 1.23% | 2026-12-25-top-ir-partition |
 | top static IR drop at the bumps (signoff ir, partitions at their own run's power) | 2.0% per rail | fourth layout after the ECO: VDD 1.58%, VSS 1.49% (the same on the third layout after its ECO; 0.42%, 0.70% before it) | 2026-12-27-top-fourth-layout |
 | `signoff run` of `eqm_link` | SIGNOFF PASS | SIGNOFF PASS, 28 checks, recorded in `runs/signoff.csv` | 2026-12-26-link-clock-layers |
-| top setup and hold, routed (signoff slack) | slack 0 | fourth layout after the ECO: setup -106.1 ps at SS (12 of 16,481 endpoints), hold -1.2 ps at FF on 1 endpoint (third layout after its ECO: -62.9 ps on 10, -2.1 ps) | 2026-12-27-top-fourth-layout |
+| top setup and hold, routed (signoff slack) | slack 0 | fourth layout after the ECO of commit 337cb86: setup -68.2 ps at SS (11 of 16,481 endpoints), hold -1.3 ps at FF on 1 endpoint (after the ECO of 925a183: -106.1 ps on 12; third layout after its ECO: -62.9 ps on 10, -2.1 ps) | 2026-12-27-top-fourth-layout |
 | top clock pin slew at TT (signoff clocks) | 60 ps | fourth layout after the ECO: 81.3 ps, 2 of 7,490 pins over, one leaf (third layout after its ECO: 82.2 ps on 2) | 2026-12-27-top-fourth-layout |
-| `signoff run` of `eqm_top` | SIGNOFF PASS | fourth layout after the ECO: SIGNOFF FAIL, 24 passed (DRC, IR, levels, parasitics, structure, equiv, crossings, gatesim, mutants, power, sdc and more); failed: routing, lvs (4 shorts, 3 spacing breaks); open: slack, clocks, electrical, record (third layout after its ECO: the same 24, routing and LVS clean) | 2026-12-27-top-fourth-layout |
+| `signoff run` of `eqm_top` | SIGNOFF PASS | fourth layout after the ECO of commit 925a183: SIGNOFF FAIL, 24 passed (DRC, IR, levels, parasitics, structure, equiv, crossings, gatesim, mutants, power, sdc and more); failed: routing, lvs (4 shorts, 3 spacing breaks); open: slack, clocks, electrical, record. After the ECO of commit 337cb86, `--only slack,clocks,electrical,routing,lvs`: routing and LVS clean (they fail only on their stale pending rows, since removed); slack, clocks and electrical open | 2026-12-27-top-fourth-layout |
 
 ## Test command
 
@@ -184,29 +189,26 @@ Closed:
 
 Open:
 
-- The top's SIGNOFF PASS. The fourth routed top after the ECO stage (run
-  2026-12-27-top-fourth-layout) fails on setup (-106.1 ps at SS on 12
-  endpoints), hold (-1.2 ps at FF on one scan input), clock pin slew (81.3
-  ps at TT on 2 pins of one leaf), slew (49 pins at SS), routing (4 M2
-  shorts and 3 corner-spacing breaks) and LVS (the same 4 shorts), and the
-  record row. The third layout after its ECO routed clean, with setup at
-  -62.9 ps and 101 slew pins.
-- The ECO's long-wire step (new in commit 925a183) halved the slew pins,
-  but it puts a BUFx6f on wires that larger buffers drive and runs after
-  the setup repair: the worst setup path (`gnt6_ready` to the clock-gate
-  enable `_54639_/ENA`) now runs through one of its buffers. Next: size
-  its buffer after the driver and run it before the setup repair.
+- The top's SIGNOFF PASS. The fourth routed top after the ECO of commit
+  337cb86 (run 2026-12-27-top-fourth-layout) routes clean and passes LVS;
+  it misses setup (-68.2 ps at SS on 11 endpoints), hold (-1.3 ps at FF on
+  one scan input), clock pin slew (2 pins of one leaf) and slew (49 pins
+  at SS), and the record row. The full sign-off run of this session was on
+  the ECO of commit 925a183 (SIGNOFF FAIL, 24 passed); the ECO of 337cb86
+  was judged by `--only slack,clocks,electrical,routing,lvs`.
+- The ECO's long-wire step halved the slew pins; its buffer now follows
+  the driver's size (a BUFx6f on a BUFx16f wire had put 97.8 ps into the
+  worst setup path). It still runs after the setup repair.
 - Nets that a repair in the ECO splits keep their old routed parasitics
   through the later repairs: the hold repair saw the scan input
   `update_amount[12]/SI` of `g_link[0].u_crossbar` behind the whole old
   wire of a net that `repair_design` had split, and it misses by 1.2 ps
   after the reroute with a 10 ps margin.
-- Clock wires that the pre-route fixed are not checked by the router, and
-  the ECO takes off only signal nets over the cells it changes: three of
-  the four shorts and the three corner-spacing breaks are clock wires
-  against changed cells or rerouted signal nets. Clock nets over changed
-  cells must come off too, or the clock wires must be freed for the ECO's
-  reroute.
+- Clock wires that the pre-route fixed are not checked by the router:
+  after the ECO of 925a183, three of four shorts and three corner-spacing
+  breaks were such wires against cells or nets that the ECO changed. The
+  ECO of 337cb86 frees them for its reroute, which cleared the routing and
+  LVS checks but let the router move them with no layer bound.
 - Top timing after the ECO: besides the port input `gnt6_ready`, the worst
   setup class is still a release register in the spine to the enable of a
   clock gate at a link edge (a data path of about 1,000 ps whose gate is
@@ -214,16 +216,17 @@ Open:
   its cause (placement of the release counts, or a register on the enable
   in the RTL, which restarts the top at synthesis) is not yet chosen.
 - `clk_core` skew through the hierarchy on the fourth layout after the
-  ECO: 100.1 ps at SS against 100 (74.3 TT, 65.8 FF); insertion 541.5 ps.
-  The leaf pass of the clock pre-route brought the routed spread to 97.5
-  ps before the ECO (122.6 on the third layout). Flat timing over both
-  levels: setup -125.1 ps at SS (31 endpoints), hold -1.2 ps at FF.
+  ECO of 337cb86: 100.2 ps at SS against 100 (74.3 TT, 65.9 FF);
+  insertion 541.8 ps. The leaf pass of the clock pre-route brought the
+  routed spread to 97.5 ps before the ECO (122.6 on the third layout).
+  Flat timing over both levels: setup -88.9 ps at SS (25 endpoints), hold
+  -1.3 ps at FF.
 - Clock pin slew: the leaf `clknet_1_0_0_clk_region_spine3_regs`, a
   BUFx16f with 10 registers spread over a link's area, reads 81.3 ps at
   TT; sizing cannot help it, the leaf must be split.
-- The clock-layer rule at the top: 135 shapes on the fourth layout after
-  the ECO (81 on 35 trunk nets, 54 on 11 leaf nets; 1,829 on the third
-  layout after its ECO). The ECO's reroute keeps no layer bound for the
+- The clock-layer rule at the top: 249 shapes on the fourth layout after
+  the ECO of 337cb86 (136 on 68 trunk nets, 113 on 19 leaf nets), 135
+  after the ECO of 925a183, 1,829 on the third layout after its ECO. The ECO's reroute keeps no layer bound for the
   clock nets that it routes again. Blockages over the rerouted leaf nets
   (written, `TOP_ECO_LEAF_MARGIN`, off) made the router's first step ten
   times slower in a trial; the clock's ECO changes (leaf sizing, delay
