@@ -131,8 +131,9 @@ through global placement with its checks (unconstrained endpoints and
 unmatched constraints in each mode, macro legality, supplies), the floorplan
 and scan check against the planned floorplan and its bad cases, and `signoff
 run --early` on the placed partition and on the top's netlist. From a clean
-clone with an empty `HOME` it took 17 minutes 32 seconds on 14 cores at
-commit 6aa9158, with the top's ECO running beside it, and passed.
+clone with an empty `HOME` it took 15 minutes 35 seconds on 15 cores at
+commit 975e28e, and passed (17 minutes 32 seconds at commit 6aa9158 on 14
+cores, with the top's ECO running beside it).
 
 `make signoff` builds both levels to GDS and their hand-off views (`make
 views`: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC), runs
