@@ -715,6 +715,18 @@ raised. It then gives a failing endpoint that has a clock input (a clock
 gate's enable, or a register) delay ahead of that input, as far as the
 setup slack of the paths that its registers launch and the hold slack of
 the paths that they capture allow, less 20 ps each (useful skew).
+
+The ECO then mends the data paths that still fail. Along each failing path
+it looks for logic that strays far from the way between its logic
+neighbours (at least 60 um, and at least twice their distance), moves up
+to three such cells beside the later neighbour and takes out the path's
+buffers between them. A cell whose other loads cannot wait for the longer
+way (1 ps for every um, and 20 ps more) is copied there instead. Next, each
+routed net whose slew is over 290 ps, and each net over 150 um on a failing
+path, gets a buffer halfway along its own route, because the resizer sees
+only the straight line between the pins. Only then do the repairs run, on
+the routed parasitics for every net that the ECO leaves and on placement
+estimates for the nets that it changes.
 Each partition is hardened with its own tree, and the top sees it through the
 partition's timing view, whose clock arcs include that tree. The trunk routes
 on M5 and M6, because M7 leaves only minimum-width wires between its reserved

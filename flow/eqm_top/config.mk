@@ -113,9 +113,9 @@ export DETAILED_ROUTE_END_ITERATION = 15
 # The top's ECO (eco.tcl) balances the clock on the routed parasitics
 # (TOP_ECO_CLOCK), raising each leaf whose registers arrive more than
 # TOP_ECO_CLOCK_WINDOW ps (late, slow) before the block's latest register,
-# then repairs setup and hold on the extracted wires, buffers long routed
-# wires, and routes the changed and marked nets
-# again in at most LINK_ECO_ROUTE_PASSES repair steps. The window leaves
+# then takes failing paths off their detours, buffers long routed wires,
+# repairs setup and hold, and routes the changed and marked nets again in
+# at most LINK_ECO_ROUTE_PASSES repair steps. The window leaves
 # room for the partitions' own tree (83 ps late at slow in their view).
 export TOP_ECO_CLOCK = 1
 export TOP_ECO_CLOCK_WINDOW = 85
@@ -128,6 +128,12 @@ export TOP_ECO_PORT_SKEW = 40
 # Leaf drivers with a register clock pin over this slew (ps, slow, routed)
 # are sized up; 0 leaves them.
 export TOP_ECO_CLOCK_SLEW = 55
+# Such a pin further than this many um from its leaf driver gets a buffer
+# of its own halfway along.
+export TOP_ECO_CLOCK_REACH = 60
+# Logic of a failing setup path that strays this many um from the way
+# between its logic neighbours is moved beside the later one (0 leaves it).
+export TOP_ECO_DETOUR = 60
 # Nets that the ECO has not changed, with a pin over this slew (ps, slow,
 # routed), and such nets over TOP_ECO_WIRE_LENGTH um on failing setup
 # paths, get a buffer on their route (0 leaves them); the slew target is

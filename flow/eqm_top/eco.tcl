@@ -53,9 +53,22 @@ source $::env(TOP_FLOW)/clock_layers.tcl
 
 # Read the routed wires into both corners
 # ASAP7 has one set of extraction rules, so both corners read the same SPEF.
+# The wires are read as reduced models, which the resizer keeps; it
+# estimates afresh every net that it finds without one.
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_route.spef
+  read_spef -reduce -corner $corner $::env(RESULTS_DIR)/5_route.spef
 }
+
+# Estimate every net that the ECO changes from its placement
+# Without a source the resizer timed each net that it split or made on the
+# wire load models, which this platform leaves empty, so with no wire at
+# all (EST-0027). On the fourth layout that hid a hold miss of 1.3 ps on a
+# scan input whose net repair_design had split, and the repairs' setup
+# estimate read -43.2 ps against -68.2 after the reroute (run
+# 2026-12-27-top-fourth-layout). With the full networks of the SPEF the
+# resizer estimated every net that it looked at again, the routed clock
+# tree too (setup -505.9 ps in a trial).
+est::set_parasitics_src placement
 top_eco_summary "routed, before the ECO"
 
 # Record every cell as it stands, with its nets
@@ -436,14 +449,19 @@ set ::top_eco_sizes {
   {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
   {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 }
-proc top_eco_clock_slew {limit} {
+proc top_eco_clock_slew {limit reach} {
   set worst [dict create]
+  set far_pins {}
   foreach pin [all_registers -clock clk_core -clock_pins] {
     if {[get_property [get_cells -of_objects $pin] ref_name] eq "eqm_link"} continue
     set slew [get_property $pin slew_max]
     if {$slew eq "" || $slew <= $limit} continue
     set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
     if {[llength $driver] != 1} continue
+    lassign [top_eco_pin_xy $pin] px py
+    lassign [top_eco_pin_xy $driver] dx dy
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    if {abs($px - $dx) + abs($py - $dy) > $reach * $dbu} { lappend far_pins $pin }
     set name [get_full_name [get_cells -of_objects $driver]]
     if {![dict exists $worst $name] || [dict get $worst $name] < $slew} { dict set worst $name $slew }
   }
@@ -470,6 +488,28 @@ proc top_eco_clock_slew {limit} {
   }
   puts [format "top ECO: clock pin slew over %.0f ps under %d leaf drivers; %d resized, %d at their largest size or of another kind" \
       $limit [dict size $worst] $resized $left]
+
+  # Give each far pin over the limit a buffer of its own
+  # Sizing the driver does not help a pin at the end of a long M2 branch:
+  # g_link[3].u_enq_under.out_valid sits 95 um east of its BUFx16f leaf
+  # driver, and read 81.2 ps at TT after the fourth layout's ECO (run
+  # 2026-12-27-top-fourth-layout). A buffer halfway along the branch halves
+  # the wire that each stage drives.
+  set split 0
+  foreach pin $far_pins {
+    lassign [top_eco_pin_xy $pin] px py
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    lassign [top_eco_pin_xy $driver] dx dy
+    set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    insert_buffer -net [get_full_name [get_nets -of_objects $pin]] -buffer_cell $::top_delay_buffer -load_pins [list $pin] \
+        -location [list [expr {($px + $dx) / 2 / $dbu}] [expr {($py + $dy) / 2 / $dbu}]] \
+        -buffer_name clk_eco_split -net_name clk_eco_split_net
+    incr split
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[string match clk_eco_split_net* [$net getName]]} { $net setSigType CLOCK }
+  }
+  puts "top ECO: $split register clock pins over $limit ps and more than $reach um from their leaf driver get a buffer of their own"
 }
 
 # Long routed wires: buffers on the route
@@ -482,12 +522,12 @@ proc top_eco_clock_slew {limit} {
 # 201 to 245 pins over the limit, and sign-off read 101 over after the ECO
 # (run 2026-12-26-top-eco-spacing-rule). The same wires carry the worst
 # setup path (54 fF and 175 ps between place11335 and place11334).
-# After the repairs, each net that the ECO has not changed, with a load pin
-# over slew ps (slow, routed) or a driver over it, and each such net on a
-# failing setup path whose routed wire is longer than length um, gets one
-# buffer for its far loads, at the point of its own route whose distances
-# to the driver and to those loads are most nearly equal. The step runs
-# last, so that no repair reads the stale parasitics of a net it split.
+# Each net that the ECO has not changed, with a load pin over slew ps
+# (slow, routed) or a driver over it, and each such net on a failing setup
+# path whose routed wire is longer than length um, gets one buffer for its
+# far loads, at the point of its own route whose distances to the driver
+# and to those loads are most nearly equal. The step runs ahead of the
+# repairs, which then see its buffers.
 proc top_eco_wire_length {net} {
   set wire [$net getWire]
   if {$wire eq "NULL"} { return 0 }
@@ -570,12 +610,17 @@ proc top_eco_db_net {name} {
   return NULL
 }
 
-# A net whose cells the ECO has neither added nor resized
+# A net whose cells the ECO has neither added, resized nor moved
+set ::top_eco_joined [dict create]
 proc top_eco_net_unchanged {net before} {
+  if {[dict exists $::top_eco_joined [$net getName]]} {
+    return 0
+  }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     set name [$inst getName]
-    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]
+        || [lindex [dict get $before $name] 1] ne [$inst getLocation]} {
       return 0
     }
   }
@@ -671,9 +716,246 @@ proc top_eco_routed_wires {before slew_target length_limit cell} {
   puts "top ECO: routed wires, $slew_nets nets with a pin over $slew_target ps, $path_nets nets over $length_limit um on failing setup paths, $count buffers on their routes"
 }
 
+# Copy a cell to a place, with the same inputs, and let the copy drive
+# one load pin
+set ::top_eco_copy_count 0
+proc top_eco_copy {name x y load} {
+  set block [ord::get_db_block]
+  set original [top_eco_db_inst $name]
+  set copy eco_detour_copy[incr ::top_eco_copy_count]
+  set inst [odb::dbInst_create $block [$original getMaster] $copy]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set outputs 0
+  foreach iterm [$original getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    if {[$iterm isInputSignal]} {
+      [$inst findITerm [[$iterm getMTerm] getName]] connect $net
+    } elseif {[$iterm isOutputSignal]} {
+      set copy_net [odb::dbNet_create $block ${copy}_net]
+      [$inst findITerm [[$iterm getMTerm] getName]] connect $copy_net
+      incr outputs
+    }
+  }
+  if {$outputs != 1} {
+    utl::error FLW 967 "top ECO: $name has $outputs outputs, and the detour step copies only cells with one"
+  }
+  set load_name [get_full_name $load]
+  set slash [string last / $load_name]
+  set load_iterm [[top_eco_db_inst [string range $load_name 0 [expr {$slash - 1}]]] findITerm [string range $load_name [expr {$slash + 1}] end]]
+  $load_iterm disconnect
+  $load_iterm connect $copy_net
+  return $inst
+}
+
+# Detours on failing setup paths
+# The placer put some logic of a path far from both of its path
+# neighbours, where its other inputs are: on the fourth layout the input
+# gnt6_ready at the south edge passes an OR3 and an inverter in the spine,
+# 125 um north, on its way to the enable of a clock gate 40 um from the
+# port (-68.2 ps), and the release class runs from a NAND at the south edge
+# up to a NOR and an AND2 in the spine and back down to an AND3 beside the
+# NAND (-33.9 ps; run 2026-12-27-top-fourth-layout). Along each failing
+# path the buffers are skipped, and wherever the logic between two logic
+# cells (or a port) strays by at least excursion um, and by at least twice
+# their distance, from the way between them, that logic goes beside the
+# later of the two and the path's buffers between them come out. A cell
+# whose loads off the path cannot wait for the longer way is copied there
+# instead. The repairs below then buffer the inputs that grew long.
+# A load off the path must keep its slack over 1 ps for every um that its
+# driver moves away, about what the buffered wires of the fourth layout
+# cost at slow (the gnt6_ready path ran 250 um of them in some 300 ps), and
+# 20 ps more.
+set ::top_eco_detour_cost 1.0
+set ::top_eco_detour_margin 20.0
+# The step moves at most three logic cells of a detour. Longer runs share
+# their cells with other paths, which the check of the loads off the path
+# does not follow beyond one cell: moving seven cells of the register
+# block's link_target paths at once left its link_rdata paths at -233.8
+# ps in a trial.
+set ::top_eco_detour_cells 3
+proc top_eco_detours {excursion} {
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set items {}
+  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
+    set points {}
+    foreach point [get_property $path points] {
+      lappend points [get_property $point pin]
+    }
+    lappend items $points
+  }
+  set moved [dict create]
+  set removed [dict create]
+  set paths 0
+  set copies 0
+  set touched [dict create]
+  foreach points $items {
+    # The path's logic cells and its buffers, in order
+    set anchors {}
+    set buffers_after {}
+    set last [llength $points]
+    for {set index 0} {$index < $last} {incr index} {
+      set pin [lindex $points $index]
+      set is_end [expr {$index == $last - 1}]
+      if {!$is_end && [get_property $pin direction] ne "output" && ![get_property $pin is_port]} continue
+      if {[get_property $pin is_port]} {
+        if {$index > 0 && !$is_end} continue
+        lappend anchors [list [get_full_name $pin] port [top_eco_pin_xy $pin]]
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set name [get_full_name $cell]
+      set lib_cell [get_lib_cells -of_objects $cell]
+      set sequential [llength [get_pins -quiet -of_objects $cell -filter "name == CLK"]]
+      set inst [top_eco_db_inst $name]
+      set master [$inst getMaster]
+      if {$sequential || $is_end || [$master isBlock] || [$inst isDoNotTouch] || [$inst getPlacementStatus] ne "PLACED"} {
+        set kind fixed
+      } elseif {[get_property $lib_cell is_buffer]} {
+        # Port buffers stay at their ports
+        set port_net 0
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]]} { set port_net 1 }
+        }
+        if {!$port_net && [llength $anchors]} { lappend buffers_after [list [llength $anchors] $name] }
+        continue
+      } else {
+        set kind logic
+      }
+      lassign [$inst getLocation] x y
+      lappend anchors [list $name $kind [list $x $y] $index]
+    }
+    # Innermost detours first
+    set count [llength $anchors]
+    set taken {}
+    for {set span 2} {$span < $count} {incr span} {
+      for {set first 0} {$first + $span < $count} {incr first} {
+        set second [expr {$first + $span}]
+        set clash 0
+        foreach pair $taken {
+          lassign $pair a b
+          if {$first < $b && $second > $a} { set clash 1 }
+        }
+        if {$clash} continue
+        lassign [lindex $anchors $first 2] ax ay
+        lassign [lindex $anchors $second 2] bx by
+        set direct [expr {abs($ax - $bx) + abs($ay - $by)}]
+        set stray 0
+        set movable 1
+        for {set inner [expr {$first + 1}]} {$inner < $second} {incr inner} {
+          lassign [lindex $anchors $inner 2] cx cy
+          set detour [expr {(abs($ax - $cx) + abs($ay - $cy) + abs($cx - $bx) + abs($cy - $by) - $direct) / 2.0}]
+          set stray [expr {max($stray, $detour)}]
+          if {[lindex $anchors $inner 1] ne "logic" || [dict exists $moved [lindex $anchors $inner 0]]} { set movable 0 }
+        }
+        if {!$movable || $span - 1 > $::top_eco_detour_cells || $stray < $excursion * $dbu || $stray < 2 * $direct} continue
+        # Loads off the path must have the slack for their longer way
+        # Inputs lose nothing, since the path goes on to the later cell. A
+        # cell whose other loads cannot wait is copied instead, and the copy
+        # drives the path.
+        set span_cells [dict create]
+        for {set inner [expr {$first + 1}]} {$inner <= $second} {incr inner} {
+          dict set span_cells [lindex $anchors $inner 0] 1
+        }
+        foreach entry $buffers_after {
+          dict set span_cells [lindex $entry 1] 1
+        }
+        set actions {}
+        for {set inner [expr {$first + 1}]} {$inner < $second} {incr inner} {
+          set cell [get_cells [lindex $anchors $inner 0]]
+          lassign [lindex $anchors $inner 2] cx cy
+          set action move
+          foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+            set net [get_nets -quiet -of_objects $output]
+            if {![llength $net]} continue
+            foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+              if {![get_property $load is_port] && [dict exists $span_cells [get_full_name [get_cells -of_objects $load]]]} continue
+              lassign [top_eco_pin_xy $load] lx ly
+              set longer [expr {(abs($lx - $bx) + abs($ly - $by) - abs($lx - $cx) - abs($ly - $cy)) / $dbu}]
+              set slack [get_property $load slack_max]
+              if {$slack eq "" || $slack eq "INF" || $longer <= 0} continue
+              if {$slack < $::top_eco_detour_cost * $longer + $::top_eco_detour_margin} { set action copy }
+            }
+          }
+          lappend actions $action
+        }
+        lappend taken [list $first $second]
+        set offset 0
+        for {set inner [expr {$first + 1}]} {$inner < $second} {incr inner} {
+          set name [lindex $anchors $inner 0]
+          set x [expr {int($bx + $offset)}]
+          set offset [expr {$offset + 2 * $dbu}]
+          if {[lindex $actions [expr {$inner - $first - 1}]] eq "move"} {
+            set inst [top_eco_db_inst $name]
+            $inst setLocation $x [expr {int($by)}]
+          } else {
+            set inst [top_eco_copy $name $x [expr {int($by)}] [lindex $points [expr {[lindex $anchors $inner 3] + 1}]]]
+            incr copies
+          }
+          foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} { dict set touched [[$iterm getNet] getName] 1 }
+          }
+          dict set moved $name 1
+        }
+        foreach entry $buffers_after {
+          lassign $entry position name
+          if {$position > $first && $position <= $second} { dict set removed $name 1 }
+        }
+        puts [format "top ECO: detour of %.0f um between %s and %s (%.0f um apart): %s" \
+            [expr {$stray / $dbu}] [lindex $anchors $first 0] [lindex $anchors $second 0] [expr {$direct / $dbu}] $actions]
+      }
+    }
+    if {[llength $taken]} { incr paths }
+  }
+  # Take out the buffers of the detours
+  # Each buffer's loads go over to its input net, and the nets so joined
+  # count as changed. The resizer's own removal stops here on the global
+  # router's merge of the two routes (GRT-0703), which cannot find the
+  # moved cells' pins on the old route.
+  set names [dict keys $removed]
+  set taken_out 0
+  foreach name $names {
+    set cell [get_cells $name]
+    set input [get_pins -of_objects $cell -filter "direction == input"]
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    set in_net [get_nets -of_objects $input]
+    set out_net [get_nets -of_objects $output]
+    if {[llength [[top_eco_db_net [get_full_name $out_net]] getBTerms]]} continue
+    dict set ::top_eco_joined [[top_eco_db_net [get_full_name $in_net]] getName] 1
+    dict set touched [[top_eco_db_net [get_full_name $in_net]] getName] 1
+    dict unset touched [[top_eco_db_net [get_full_name $out_net]] getName]
+    set loads [get_pins -of_objects $out_net -filter "direction == input"]
+    disconnect_pin $in_net $input
+    disconnect_pin $out_net $output
+    foreach load $loads {
+      disconnect_pin $out_net $load
+      connect_pin $in_net $load
+    }
+    delete_instance $cell
+    delete_net $out_net
+    incr taken_out
+  }
+  # Estimate every net that the step changed
+  # The resizer hears nothing of these edits, so it kept their routed
+  # parasitics: in the first full trial the joined and stretched nets went
+  # unrepaired, up to 1,788 ps of slew and 92.9 fF at sign-off, and the
+  # register block's link_rdata paths missed by 235.2 ps.
+  dict for {name value} $touched {
+    set net [get_nets -quiet $name]
+    if {![llength $net]} { set net [get_nets -quiet [string map {\\ {}} $name]] }
+    if {[llength $net] != 1} {
+      utl::error FLW 968 "top ECO: the detour step changed net $name, which the timer does not find"
+    }
+    est::estimate_parasitic_net $net
+  }
+  puts "top ECO: detours on $paths failing paths, [expr {[dict size $moved] - $copies}] cells moved, $copies copied, $taken_out buffers taken out, [dict size $touched] nets estimated again"
+}
+
 top_eco_report_clock "routed"
 if {$::env(TOP_ECO_CLOCK_SLEW) > 0} {
-  top_eco_clock_slew $::env(TOP_ECO_CLOCK_SLEW)
+  top_eco_clock_slew $::env(TOP_ECO_CLOCK_SLEW) $::env(TOP_ECO_CLOCK_REACH)
 }
 if {$::env(TOP_ECO_CLOCK)} {
   set plan [top_eco_plan_clock $::env(TOP_ECO_CLOCK_WINDOW) 18.0]
@@ -684,7 +966,20 @@ if {$::env(TOP_ECO_CLOCK)} {
   }
 }
 
-# Repair capacitance and slew on the extracted wires, then setup and hold
+# Route the moved cells' nets globally before the repairs
+# The resizer's buffer removal joins the global routes of two nets, and
+# stops (GRT-0703) where a pin has moved off its old route.
+if {$::env(TOP_ECO_DETOUR) > 0} {
+  top_eco_detours $::env(TOP_ECO_DETOUR)
+  global_route -end_incremental
+  global_route -start_incremental
+}
+if {$::env(TOP_ECO_WIRE_SLEW) > 0} {
+  top_eco_routed_wires $before $::env(TOP_ECO_WIRE_SLEW) $::env(TOP_ECO_WIRE_LENGTH) $::env(TOP_ECO_WIRE_BUFFER)
+}
+top_eco_summary "before the repairs"
+
+# Repair capacitance and slew, then setup and hold
 repair_design -verbose
 if {$::env(LINK_ECO_SETUP)} {
   repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
@@ -692,9 +987,7 @@ if {$::env(LINK_ECO_SETUP)} {
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $::env(LINK_ECO_HOLD_MARGIN) -verbose
 set_dont_use $::env(DONT_USE_CELLS)
-if {$::env(TOP_ECO_WIRE_SLEW) > 0} {
-  top_eco_routed_wires $before $::env(TOP_ECO_WIRE_SLEW) $::env(TOP_ECO_WIRE_LENGTH) $::env(TOP_ECO_WIRE_BUFFER)
-}
+top_eco_summary "repaired, placement estimates for changed nets"
 
 # Legalize only new and resized cells
 # Unchanged cells are locked around the legalizer, so that their wires stay.
@@ -702,7 +995,7 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
+      && [lindex [dict get $before $name] 1] eq [$inst getLocation] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -1114,6 +1407,22 @@ foreach net $leaf_rerouted {
 # The database as the router takes it, for probes of the reroute
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
 
+# Route the leaf nets as signal nets
+# The router gives a clock net the clock range of the global route, M5 and
+# M6, wherever it routes the net again: with the clock wires free, 19 leaf
+# nets went up there on 113 shapes in the fourth layout's ECO (run
+# 2026-12-27-top-fourth-layout). As signal nets they keep to their guides
+# on M1 to M4.
+set leaf_signal {}
+foreach net [$block getNets] {
+  if {[top_eco_is_leaf $net]} {
+    lappend leaf_signal $net
+  }
+}
+foreach net $leaf_signal {
+  $net setSigType SIGNAL
+}
+
 # Route in single steps
 # The first step routes, in tiles of 28 gcells, only the nets without wires
 # (the router's incremental mode); each repair step then rips up and routes
@@ -1182,6 +1491,9 @@ if {$markers < 0} {
   utl::error FLW 963 "top ECO routing stopped on pins without access points six times"
 }
 puts "top ECO: routed with $markers markers left (see $report)"
+foreach net $leaf_signal {
+  $net setSigType CLOCK
+}
 foreach obstruction $leaf_obstructions {
   odb::dbObstruction_destroy $obstruction
 }
