@@ -58,3 +58,5 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,no
 2026-12-27-top-fourth-layout,2026-12-27,925a183,eqm_top,ECO (fourth layout),-0.0432,,0.0100,,1,,,setup and hold after repair on extracted wires and estimates; 187 buffers on long routed wires; 3563 nets routed again; 1 M2 short left after 12 repair steps; 45 min; 31.8 GB
 2026-12-27-top-fourth-layout,2026-12-27,925a183,eqm_top,sign-off after the ECO (fourth layout),-0.1061,-0.3216,-0.0012,,4,,,slack clocks electrical open; routing 4 shorts and 3 corner-spacing; lvs 4 shorts; skew 100.1 ps SS (make clock-tree); clock pin slew 81.3 ps on 2 pins; 49 slew pins; clock-layer rule 135; flat setup -125.1 ps
 2026-12-27-top-fourth-layout,2026-12-27,337cb86,eqm_top,ECO again and sign-off --only (fourth layout),-0.0682,-0.2537,-0.0013,,0,,,long-wire buffer after the driver's size; clock wires freed for the reroute; 0 router markers; routing and LVS clean; 49 slew pins; skew 100.2 ps SS; flat setup -88.9 ps; clock-layer rule 249
+2026-12-27-top-eco-detours,2026-12-27,c039ac6,eqm_top,ECO (fourth layout),,,0.0100,,0,,,detours on 4 paths (6 cells moved; 2 copied; 22 buffers out); 334 long-wire buffers ahead of the repairs; placement estimates for changed nets; no setup miss left on estimates; 3784 nets routed again; 52 min; 31.5 GB
+2026-12-27-top-eco-detours,2026-12-27,c039ac6,eqm_top,sign-off --only after the ECO (fourth layout),-0.0138,-0.1337,0.0045,,0,,,slack and electrical open; clocks routing lvs clean; 29 slew pins; skew 99.1 ps SS (make clock-tree passes); flat setup -31.9 ps; clock-layer rule 500

@@ -12,8 +12,8 @@ the release counts and the AHB-Lite register block.
 
 ![eqm_top routed](runs/eqm_top_route.png)
 
-The picture is the routed fourth layout of the top after its ECO stage
-(run 2026-12-27-top-fourth-layout), M2 to M6: the
+The picture is the routed fourth layout of the top after the ECO of
+commit c039ac6 (run 2026-12-27-top-eco-detours), M2 to M6: the
 eight partitions in two rows with their link edges outward, the spine
 between them with the release counts in its middle, the west column, and the
 edge strips. The routed partition alone is in `runs/eqm_link_route.png`.
@@ -63,8 +63,17 @@ met clock wires fixed by the pre-route, and slew is over on 49 pins
 size, clock wires freed for the reroute) routed to 0 markers; on it
 routing and LVS are clean, setup misses by 68.2 ps on 11 endpoints and
 hold by 1.3 ps on one scan input, skew reads 100.2 ps, and the clock-layer
-rule rises to 249 shapes. The figures below come
-from the runs named beside them (records in `runs/`).
+rule rises to 249 shapes. The ECO of commit c039ac6 estimates every net
+that it changes from its placement (the resizer had timed them without
+wire), moves or copies logic that strays from its failing path, and puts
+the long-wire buffers and a buffer for each far clock pin ahead of the
+repairs (run 2026-12-27-top-eco-detours). On it, routing, LVS and the
+clocks check are clean, hold passes, setup misses by 13.8 ps at SS on 18
+endpoints, slew is over on 29 pins, the skew through the hierarchy reads
+99.1 ps at SS and passes, and flat timing reads -31.9 ps; the clock-layer
+rule rose to 500 shapes, because that ECO also routed the leaf nets as
+signal nets. The figures below come from the runs named beside them
+(records in `runs/`).
 
 ## Targets and results
 
@@ -93,13 +102,13 @@ from the runs named beside them (records in `runs/`).
 | `clk_core` insertion delay, `eqm_link` alone | 600 ps through the hierarchy | at most 332 ps at SS | 2026-12-25-link-route |
 | `clk_core` skew and insertion through the hierarchy, flow estimate at the top's clock tree (late arrivals, SS, placement parasitics) | 100 ps, 600 ps | spread 95.7 ps, largest 605.3 ps; top registers alone 526.1 to 593.1 ps (504.8 to 599.2 on the second layout) | 2026-12-26-top-balanced-tree |
 | `clk_core` skew at the port registers (signoff clocks) | 55.6 ps | fourth layout after the ECO: 37.0 ps at SS (third layout after its ECO: 44.1 ps) | 2026-12-27-top-fourth-layout |
-| `clk_core` skew and insertion through the hierarchy (`make clock-tree`, routed top) | 100 ps, 600 ps | fourth layout after the ECO of commit 337cb86: skew 100.2 ps SS, 74.3 TT, 65.9 FF; insertion 541.8 ps SS (after the ECO of 925a183: 100.1 ps; third layout after its ECO: 110.8 ps) | 2026-12-27-top-fourth-layout |
-| flat timing, both levels (`make flat-timing` checks, from the `make clock-tree` sessions, routed top, boundary nets joined) | slack 0 at SS and FF, both modes | fourth layout after the ECO of commit 337cb86: setup -88.9 ps at SS (25 endpoints), hold -1.3 ps at FF (after the ECO of 925a183: -125.1 ps; third layout after its ECO: -77.7 ps, -2.1 ps); every loaded net has parasitics | 2026-12-27-top-fourth-layout |
+| `clk_core` skew and insertion through the hierarchy (`make clock-tree`, routed top) | 100 ps, 600 ps | fourth layout after the ECO of commit c039ac6: skew 99.1 ps SS, 74.9 TT, 66.2 FF; insertion 541.3 ps SS; passes (after the ECO of 337cb86: 100.2 ps; third layout after its ECO: 110.8 ps) | 2026-12-27-top-eco-detours |
+| flat timing, both levels (`make flat-timing` checks, from the `make clock-tree` sessions, routed top, boundary nets joined) | slack 0 at SS and FF, both modes | fourth layout after the ECO of commit c039ac6: setup -31.9 ps at SS (58 endpoints), hold +4.4 ps at FF (after the ECO of 337cb86: -88.9 ps, -1.3 ps); every loaded net has parasitics | 2026-12-27-top-eco-detours |
 | SLVT share | at most 35% of cells | 8.04% of the block's cells | `make cells-and-area` on 2026-12-26-top-routed |
 | manufacturability, clock layers, partition | 0 | 0 (1,041 before the clock-layer ECO) | 2026-12-26-link-clock-layers, `make manufacturability` in 2026-12-26-top-routed |
 | manufacturability, padding | 0 | 0 in the partition and in the routed top | 2026-12-26-top-balanced-tree |
 | manufacturability, reserved M7 tracks | 0 | 0 in the partition (no M7) and in the routed top (367,251 M7, V6 and V7 shapes) | 2026-12-26-top-balanced-tree |
-| manufacturability, clock layers, top | 0 | 249 on the fourth layout after the ECO of commit 337cb86, which frees the clock wires for its reroute: 136 on 68 trunk nets, 113 on 19 leaf nets (135 after the ECO of 925a183 with the clock wires fixed; 1,829 on the third layout after its ECO) | 2026-12-27-top-fourth-layout |
+| manufacturability, clock layers, top | 0 | 500 on the fourth layout after the ECO of commit c039ac6, which routed the leaf nets as signal nets: 117 trunk, 383 leaf shapes (249 after the ECO of 337cb86, which frees the clock wires for its reroute: 136 trunk, 113 leaf; 135 after the ECO of 925a183 with the clock wires fixed; 1,829 on the third layout after its ECO) | 2026-12-27-top-eco-detours |
 | four-state reset (`make four-state`) | no unknown control output | 0 at both levels, with the RTL of commit d28399d (Icarus could not compile the release counts before it) | 2026-12-26-top-routed |
 | scan shift through every chain (`make scan-shift`) | every chain | every chain of both levels shifts through | 2026-12-26-top-routed |
 | channels between partitions | at most 12 um | 10.2 um (floorplan from the partition's abstract) | 2026-12-25-top-ir-partition |
@@ -108,13 +117,14 @@ from the runs named beside them (records in `runs/`).
 | top setup and hold after the clock tree | slack 0 | setup -82.8 ps after repair (TNS -0.33 ns, 13 endpoints, 8 of them release counts to a clock-gate enable); hold +9.9 ps at FF | 2026-12-26-top-balanced-tree |
 | top global route | no overflow | fourth layout: 0 overflow, 14.27% of resources; after its repair, with the tree's buffers held, -77.3 ps on 13 endpoints, hold +10.0 ps; leaf nets routed first with 0 shapes over the clock-layer rule, then the trunk with 43 (third layout: -84.1 ps on 15 endpoints, 41 trunk shapes, leaf nets left to the detailed route) | 2026-12-26-top-eco-spacing-rule |
 | top detailed route | clean | fourth layout: 149 markers after its 16 passes (33,527 after pass 0, 1,446 after pass 3), 4 h 21 min at 12 threads, 25.2 GB (third layout: 50 markers, 3 h 08 min) | 2026-12-27-top-fourth-layout |
-| top ECO stage (`make top-eco`) on the routed top | clean | fourth layout: 1 router marker left (an M2 short), no net without wires, 3,563 nets routed again, 45 minutes with the extraction at 12 threads, 31.8 GB (third layout: 0 markers, 26 minutes) | 2026-12-27-top-fourth-layout |
+| top ECO stage (`make top-eco`) on the routed top | clean | fourth layout, ECO of commit c039ac6: 0 router markers, no net without wires, 3,784 nets routed again, 52 minutes with the extraction at 12 threads, 31.5 GB (ECO of 925a183: 1 marker, 45 minutes; third layout: 0 markers, 26 minutes) | 2026-12-27-top-eco-detours |
 | top static IR drop at the floorplan, partition abstract and 58.9 mW per partition (estimate) | 2.0% per rail (top share of 3%) | VDD 1.27%, VSS 1.23% | 2026-12-25-top-ir-partition |
 | top static IR drop at the bumps (signoff ir, partitions at their own run's power) | 2.0% per rail | fourth layout after the ECO: VDD 1.58%, VSS 1.49% (the same on the third layout after its ECO; 0.42%, 0.70% before it) | 2026-12-27-top-fourth-layout |
 | `signoff run` of `eqm_link` | SIGNOFF PASS | SIGNOFF PASS, 28 checks, recorded in `runs/signoff.csv` | 2026-12-26-link-clock-layers |
-| top setup and hold, routed (signoff slack) | slack 0 | fourth layout after the ECO of commit 337cb86: setup -68.2 ps at SS (11 of 16,481 endpoints), hold -1.3 ps at FF on 1 endpoint (after the ECO of 925a183: -106.1 ps on 12; third layout after its ECO: -62.9 ps on 10, -2.1 ps) | 2026-12-27-top-fourth-layout |
-| top clock pin slew at TT (signoff clocks) | 60 ps | fourth layout after the ECO: 81.3 ps, 2 of 7,490 pins over, one leaf (third layout after its ECO: 82.2 ps on 2) | 2026-12-27-top-fourth-layout |
-| `signoff run` of `eqm_top` | SIGNOFF PASS | fourth layout after the ECO of commit 925a183: SIGNOFF FAIL, 24 passed (DRC, IR, levels, parasitics, structure, equiv, crossings, gatesim, mutants, power, sdc and more); failed: routing, lvs (4 shorts, 3 spacing breaks); open: slack, clocks, electrical, record. After the ECO of commit 337cb86, `--only slack,clocks,electrical,routing,lvs`: routing and LVS clean (they fail only on their stale pending rows, since removed); slack, clocks and electrical open | 2026-12-27-top-fourth-layout |
+| top setup and hold, routed (signoff slack) | slack 0 | fourth layout after the ECO of commit c039ac6: setup -13.8 ps at SS (18 of 16,481 endpoints), hold passes at every corner (after the ECO of 337cb86: -68.2 ps on 11, hold -1.3 ps; third layout after its ECO: -62.9 ps on 10, -2.1 ps) | 2026-12-27-top-eco-detours |
+| top clock pin slew at TT (signoff clocks) | 60 ps | fourth layout after the ECO of commit c039ac6: passes, the clocks check clean (after the ECO of 337cb86: 81.2 ps on 2 of 7,490 pins) | 2026-12-27-top-eco-detours |
+| top slew at SS (signoff electrical) | 320 ps | fourth layout after the ECO of commit c039ac6: 29 pins over, worst 557.2 ps at a repair buffer's input; capacitance passes (after the ECO of 337cb86: 49 pins, 472.8 ps) | 2026-12-27-top-eco-detours |
+| `signoff run` of `eqm_top` | SIGNOFF PASS | fourth layout after the ECO of commit 925a183: SIGNOFF FAIL, 24 passed (DRC, IR, levels, parasitics, structure, equiv, crossings, gatesim, mutants, power, sdc and more); failed: routing, lvs (4 shorts, 3 spacing breaks); open: slack, clocks, electrical, record. After the ECO of commit 337cb86, `--only slack,clocks,electrical,routing,lvs`: routing and LVS clean; slack, clocks and electrical open. After the ECO of commit c039ac6, the same checks: routing, LVS and clocks clean (clocks fails only on its stale pending row, since removed); slack and electrical open | 2026-12-27-top-fourth-layout, 2026-12-27-top-eco-detours |
 
 ## Test command
 
@@ -191,44 +201,37 @@ Closed:
 Open:
 
 - The top's SIGNOFF PASS. The fourth routed top after the ECO of commit
-  337cb86 (run 2026-12-27-top-fourth-layout) routes clean and passes LVS;
-  it misses setup (-68.2 ps at SS on 11 endpoints), hold (-1.3 ps at FF on
-  one scan input), clock pin slew (2 pins of one leaf) and slew (49 pins
-  at SS), and the record row. The full sign-off run of this session was on
-  the ECO of commit 925a183 (SIGNOFF FAIL, 24 passed); the ECO of 337cb86
-  was judged by `--only slack,clocks,electrical,routing,lvs`.
-- The ECO's long-wire step halved the slew pins; its buffer now follows
-  the driver's size (a BUFx6f on a BUFx16f wire had put 97.8 ps into the
-  worst setup path). It still runs after the setup repair.
-- Nets that a repair in the ECO splits keep their old routed parasitics
-  through the later repairs: the hold repair saw the scan input
-  `update_amount[12]/SI` of `g_link[0].u_crossbar` behind the whole old
-  wire of a net that `repair_design` had split, and it misses by 1.2 ps
-  after the reroute with a 10 ps margin.
+  c039ac6 (run 2026-12-27-top-eco-detours) routes clean, passes LVS and
+  the clocks check, and passes hold; it misses setup (-13.8 ps at SS on 18
+  endpoints) and slew (29 pins at SS, worst at the inputs of buffers that
+  the repairs placed on straight-line estimates), and the record row. The
+  last full sign-off run was on the ECO of commit 925a183 (SIGNOFF FAIL, 24
+  passed); the later ECOs were judged by `--only
+  slack,clocks,electrical,routing,lvs`.
+- The ECO's repairs judge the nets that they make on straight lines over
+  the partitions, which the routes go round: the repairs left no setup
+  miss and sign-off read 18. Margins for that gap (20 ps of setup, 20% of
+  slew) are the next trial.
 - Clock wires that the pre-route fixed are not checked by the router:
   after the ECO of 925a183, three of four shorts and three corner-spacing
   breaks were such wires against cells or nets that the ECO changed. The
   ECO of 337cb86 frees them for its reroute, which cleared the routing and
   LVS checks but let the router move them with no layer bound.
-- Top timing after the ECO: besides the port input `gnt6_ready`, the worst
-  setup class is still a release register in the spine to the enable of a
-  clock gate at a link edge (a data path of about 1,000 ps whose gate is
-  clocked early); useful skew found room for 5 of 39 endpoints. A fix at
-  its cause (placement of the release counts, or a register on the enable
-  in the RTL, which restarts the top at synthesis) is not yet chosen.
-- `clk_core` skew through the hierarchy on the fourth layout after the
-  ECO of 337cb86: 100.2 ps at SS against 100 (74.3 TT, 65.9 FF);
-  insertion 541.8 ps. The leaf pass of the clock pre-route brought the
-  routed spread to 97.5 ps before the ECO (122.6 on the third layout).
-  Flat timing over both levels: setup -88.9 ps at SS (25 endpoints), hold
-  -1.3 ps at FF.
-- Clock pin slew: the leaf `clknet_1_0_0_clk_region_spine3_regs`, a
-  BUFx16f with 10 registers spread over a link's area, reads 81.3 ps at
-  TT; sizing cannot help it, the leaf must be split.
-- The clock-layer rule at the top: 249 shapes on the fourth layout after
-  the ECO of 337cb86 (136 on 68 trunk nets, 113 on 19 leaf nets), 135
-  after the ECO of 925a183, 1,829 on the third layout after its ECO. The ECO's reroute keeps no layer bound for the
-  clock nets that it routes again. Blockages over the rerouted leaf nets
+- Top timing after the ECO: the port input `gnt6_ready` and the release
+  class were placed on detours, which the ECO now takes off (moving or
+  copying the cells). The remaining misses are clock-gate enables at the
+  link edges, whose gates are clocked about 150 ps before their registers,
+  and the register block's `link_rdata` paths. The placement of the
+  release counts, or a register on the enables in the RTL (which restarts
+  the top at synthesis), would fix the cause.
+- Flat timing over both levels after the ECO of commit c039ac6: setup
+  -31.9 ps at SS (58 endpoints); hold passes.
+- The clock-layer rule at the top: 500 shapes after the ECO of commit
+  c039ac6, which routed the leaf nets as signal nets (383 leaf shapes;
+  that change is being taken out), 249 after the ECO of 337cb86 (136 on 68
+  trunk nets, 113 on 19 leaf nets), 135 after the ECO of 925a183, 1,829 on
+  the third layout after its ECO. The ECO's reroute keeps no layer bound
+  for the clock nets that it routes again. Blockages over the rerouted leaf nets
   (written, `TOP_ECO_LEAF_MARGIN`, off) made the router's first step ten
   times slower in a trial; the clock's ECO changes (leaf sizing, delay
   buffers) belong before the clock pre-route instead, on the pre-routed
