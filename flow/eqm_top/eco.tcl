@@ -980,9 +980,14 @@ if {$::env(TOP_ECO_WIRE_SLEW) > 0} {
 top_eco_summary "before the repairs"
 
 # Repair capacitance and slew, then setup and hold
-repair_design -verbose
+# Both aim inside their limits, because the nets that they make are timed
+# on straight lines over the partitions until they are routed: with no
+# margin, sign-off read setup -13.8 ps on 18 endpoints where the repair had
+# left none, and slew up to 557.2 ps at the input of a repair buffer (run
+# 2026-12-27-top-eco-detours).
+repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -verbose
 if {$::env(LINK_ECO_SETUP)} {
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+  repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 }
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $::env(LINK_ECO_HOLD_MARGIN) -verbose
@@ -1407,22 +1412,6 @@ foreach net $leaf_rerouted {
 # The database as the router takes it, for probes of the reroute
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
 
-# Route the leaf nets as signal nets
-# The router gives a clock net the clock range of the global route, M5 and
-# M6, wherever it routes the net again: with the clock wires free, 19 leaf
-# nets went up there on 113 shapes in the fourth layout's ECO (run
-# 2026-12-27-top-fourth-layout). As signal nets they keep to their guides
-# on M1 to M4.
-set leaf_signal {}
-foreach net [$block getNets] {
-  if {[top_eco_is_leaf $net]} {
-    lappend leaf_signal $net
-  }
-}
-foreach net $leaf_signal {
-  $net setSigType SIGNAL
-}
-
 # Route in single steps
 # The first step routes, in tiles of 28 gcells, only the nets without wires
 # (the router's incremental mode); each repair step then rips up and routes
@@ -1491,9 +1480,6 @@ if {$markers < 0} {
   utl::error FLW 963 "top ECO routing stopped on pins without access points six times"
 }
 puts "top ECO: routed with $markers markers left (see $report)"
-foreach net $leaf_signal {
-  $net setSigType CLOCK
-}
 foreach obstruction $leaf_obstructions {
   odb::dbObstruction_destroy $obstruction
 }
