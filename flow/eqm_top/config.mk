@@ -153,9 +153,10 @@ export TOP_ECO_LEAF_MARGIN = -1
 # sign-off read -2.1 ps after the reroute of the third layout's ECO (run
 # 2026-12-26-top-eco-spacing-rule), a drift of 7.1 ps.
 export LINK_ECO_HOLD_MARGIN = 10
-# Setup (ps) and slew (percent) margins of the repairs
-export TOP_ECO_SETUP_MARGIN = 20
-export TOP_ECO_SLEW_MARGIN = 20
+# Setup (ps) and slew (percent) margins of the repairs; 20 and 20 made the
+# routed setup worse
+export TOP_ECO_SETUP_MARGIN = 0
+export TOP_ECO_SLEW_MARGIN = 0
 export LINK_ECO_SETUP = 1
 export LINK_ECO_ROUTE_PASSES = 12
 

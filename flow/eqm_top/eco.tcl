@@ -980,11 +980,11 @@ if {$::env(TOP_ECO_WIRE_SLEW) > 0} {
 top_eco_summary "before the repairs"
 
 # Repair capacitance and slew, then setup and hold
-# Both aim inside their limits, because the nets that they make are timed
-# on straight lines over the partitions until they are routed: with no
-# margin, sign-off read setup -13.8 ps on 18 endpoints where the repair had
-# left none, and slew up to 557.2 ps at the input of a repair buffer (run
-# 2026-12-27-top-eco-detours).
+# The nets that the repairs make are timed on straight lines over the
+# partitions until they are routed. With no margin, sign-off read setup
+# -13.8 ps on 18 endpoints where the repair had left none; with 20 ps of
+# setup and 20% of slew, 265 more buffers went in and the reroute made
+# setup worse, -105.3 ps on 11 endpoints (run 2026-12-27-top-eco-detours).
 repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -verbose
 if {$::env(LINK_ECO_SETUP)} {
   repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
