@@ -144,12 +144,50 @@ manufacturability``, CPUs 12 to 14):
 
 Not run on this layout: the full sign-off run (DRC, IR and the rest).
 
-Next ECO
---------
+The ECO at commit 08afa8a: margins for the repairs
+--------------------------------------------------
 
-The next ECO takes the leaf nets' signal range out again and gives the
+The next ECO took the leaf nets' signal range out again and gave the
 repairs margins for the gap between estimate and route: 20 ps of setup
-and 20% of slew. Its result is not part of this record yet.
+and 20% of slew. ``make top-eco`` as above, started at 11:01:
+
+- the same clock steps, detours and long-wire buffers as before;
+- ``repair_design`` 265 buffers in 193 nets (203 slew violations at the
+  margin, 22 without it); setup repair on 52 endpoints to no miss at the
+  margin; hold repair 25 buffers, +10.0 ps;
+- 882 new or resized cells legalized (47.6 um at most, 26 over 5 um),
+  5,346 nets routed again (3,784), 8,115 markers after the first step
+  (6,266), steps 0 and 1 stopped on DRT-1231 as before, then 246, 24, 5,
+  5 and 0 markers;
+- 62 minutes with the extraction, 31.4 GB at the peak.
+
+Full ``signoff run signoff/eqm_top.toml --record`` on it (CPUs 0 to 11):
+SIGNOFF FAIL, 27 passed; failed: record; open: slack, electrical. DRC
+(the deck on its sampled windows), IR (1.58% at the bumps against 2.0%),
+routing, LVS, clocks (port-register skew 34.5 ps), gatesim, mutants,
+equiv, crossings and the rest pass. The record check failed only because
+``--record`` had written the failing run's figures to
+``runs/signoff.csv``, which is not committed; hold passes at every corner
+(+5.0 ps at FF).
+
+The margins made setup worse: -105.3 ps at SS on 11 endpoints (-13.8 on 18
+without them). The worst path, the crossbar's ``update_link[1]`` to the
+clock gate ``_54689__clone1``, now reaches the AND2 that the detour step
+moved to the south edge through four ``repair_design`` buffers, one of
+which spends 199.0 ps on a 37.0 fF route; the margin made more buffers and
+more nets to route again (5,346 against 3,784), and the routes of the new
+nets went their own way. Slew fell to 20 pins, but the worst pin rose to
+643.4 ps (``wire23899/A``), again at the input of a repair buffer. The
+margins were set back to 0 afterwards; the code at the head therefore
+differs from the run of the ECO at c039ac6 only in that the leaf nets keep
+their clock range in the reroute, a combination not yet run.
+
+Own checks on it (CPUs 12 to 14): ``make clock-tree`` passes (skew 98.4
+ps at SS, 75.3 at TT, 67.1 at FF; insertion 541.8 ps); ``make
+flat-timing`` setup -105.3 ps at SS on 12 endpoints, hold +4.4 ps at FF;
+``make manufacturability`` clock-layer rule 301 shapes at the top (163
+trunk, 138 leaf, with the leaf nets in their clock range again; 249 after
+the ECO of 337cb86).
 
 Noticed
 -------

@@ -60,3 +60,5 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,no
 2026-12-27-top-fourth-layout,2026-12-27,337cb86,eqm_top,ECO again and sign-off --only (fourth layout),-0.0682,-0.2537,-0.0013,,0,,,long-wire buffer after the driver's size; clock wires freed for the reroute; 0 router markers; routing and LVS clean; 49 slew pins; skew 100.2 ps SS; flat setup -88.9 ps; clock-layer rule 249
 2026-12-27-top-eco-detours,2026-12-27,c039ac6,eqm_top,ECO (fourth layout),,,0.0100,,0,,,detours on 4 paths (6 cells moved; 2 copied; 22 buffers out); 334 long-wire buffers ahead of the repairs; placement estimates for changed nets; no setup miss left on estimates; 3784 nets routed again; 52 min; 31.5 GB
 2026-12-27-top-eco-detours,2026-12-27,c039ac6,eqm_top,sign-off --only after the ECO (fourth layout),-0.0138,-0.1337,0.0045,,0,,,slack and electrical open; clocks routing lvs clean; 29 slew pins; skew 99.1 ps SS (make clock-tree passes); flat setup -31.9 ps; clock-layer rule 500
+2026-12-27-top-eco-detours,2026-12-27,08afa8a,eqm_top,ECO with repair margins 20 ps and 20% (fourth layout),,,0.0100,,0,,,265 repair_design buffers; 5346 nets routed again; 62 min; 31.4 GB
+2026-12-27-top-eco-detours,2026-12-27,08afa8a,eqm_top,sign-off after the ECO with margins (fourth layout),-0.1053,-0.5228,0.0050,,0,,,SIGNOFF FAIL 27 passed (DRC and IR 1.58% pass); open slack and electrical (20 slew pins); skew 98.4 ps SS; flat setup -105.3 ps; clock-layer rule 301; margins set back to 0 in 81d028d

@@ -72,8 +72,11 @@ clocks check are clean, hold passes, setup misses by 13.8 ps at SS on 18
 endpoints, slew is over on 29 pins, the skew through the hierarchy reads
 99.1 ps at SS and passes, and flat timing reads -31.9 ps; the clock-layer
 rule rose to 500 shapes, because that ECO also routed the leaf nets as
-signal nets. The figures below come from the runs named beside them
-(records in `runs/`).
+signal nets. A further ECO with repair margins of 20 ps and 20% (commit
+08afa8a) made setup worse (-105.3 ps on 11 endpoints) and was taken back
+(commit 81d028d); its full sign-off run passed every other check but
+slack, electrical and the record, DRC and IR included. The figures below
+come from the runs named beside them (records in `runs/`).
 
 ## Targets and results
 
@@ -119,12 +122,12 @@ signal nets. The figures below come from the runs named beside them
 | top detailed route | clean | fourth layout: 149 markers after its 16 passes (33,527 after pass 0, 1,446 after pass 3), 4 h 21 min at 12 threads, 25.2 GB (third layout: 50 markers, 3 h 08 min) | 2026-12-27-top-fourth-layout |
 | top ECO stage (`make top-eco`) on the routed top | clean | fourth layout, ECO of commit c039ac6: 0 router markers, no net without wires, 3,784 nets routed again, 52 minutes with the extraction at 12 threads, 31.5 GB (ECO of 925a183: 1 marker, 45 minutes; third layout: 0 markers, 26 minutes) | 2026-12-27-top-eco-detours |
 | top static IR drop at the floorplan, partition abstract and 58.9 mW per partition (estimate) | 2.0% per rail (top share of 3%) | VDD 1.27%, VSS 1.23% | 2026-12-25-top-ir-partition |
-| top static IR drop at the bumps (signoff ir, partitions at their own run's power) | 2.0% per rail | fourth layout after the ECO: VDD 1.58%, VSS 1.49% (the same on the third layout after its ECO; 0.42%, 0.70% before it) | 2026-12-27-top-fourth-layout |
+| top static IR drop at the bumps (signoff ir, partitions at their own run's power) | 2.0% per rail | fourth layout after the ECO of commit 08afa8a: 1.58% worst (after the ECO of 925a183: VDD 1.58%, VSS 1.49%; the same on the third layout after its ECO; 0.42%, 0.70% before it) | 2026-12-27-top-eco-detours |
 | `signoff run` of `eqm_link` | SIGNOFF PASS | SIGNOFF PASS, 28 checks, recorded in `runs/signoff.csv` | 2026-12-26-link-clock-layers |
 | top setup and hold, routed (signoff slack) | slack 0 | fourth layout after the ECO of commit c039ac6: setup -13.8 ps at SS (18 of 16,481 endpoints), hold passes at every corner (after the ECO of 337cb86: -68.2 ps on 11, hold -1.3 ps; third layout after its ECO: -62.9 ps on 10, -2.1 ps) | 2026-12-27-top-eco-detours |
 | top clock pin slew at TT (signoff clocks) | 60 ps | fourth layout after the ECO of commit c039ac6: passes, the clocks check clean (after the ECO of 337cb86: 81.2 ps on 2 of 7,490 pins) | 2026-12-27-top-eco-detours |
 | top slew at SS (signoff electrical) | 320 ps | fourth layout after the ECO of commit c039ac6: 29 pins over, worst 557.2 ps at a repair buffer's input; capacitance passes (after the ECO of 337cb86: 49 pins, 472.8 ps) | 2026-12-27-top-eco-detours |
-| `signoff run` of `eqm_top` | SIGNOFF PASS | fourth layout after the ECO of commit 925a183: SIGNOFF FAIL, 24 passed (DRC, IR, levels, parasitics, structure, equiv, crossings, gatesim, mutants, power, sdc and more); failed: routing, lvs (4 shorts, 3 spacing breaks); open: slack, clocks, electrical, record. After the ECO of commit 337cb86, `--only slack,clocks,electrical,routing,lvs`: routing and LVS clean; slack, clocks and electrical open. After the ECO of commit c039ac6, the same checks: routing, LVS and clocks clean (clocks fails only on its stale pending row, since removed); slack and electrical open | 2026-12-27-top-fourth-layout, 2026-12-27-top-eco-detours |
+| `signoff run` of `eqm_top` | SIGNOFF PASS | fourth layout after the ECO of commit 925a183: SIGNOFF FAIL, 24 passed (DRC, IR, levels, parasitics, structure, equiv, crossings, gatesim, mutants, power, sdc and more); failed: routing, lvs (4 shorts, 3 spacing breaks); open: slack, clocks, electrical, record. After the ECO of commit 337cb86, `--only slack,clocks,electrical,routing,lvs`: routing and LVS clean; slack, clocks and electrical open. After the ECO of commit c039ac6, the same checks: routing, LVS and clocks clean (clocks fails only on its stale pending row, since removed); slack and electrical open. After the ECO of commit 08afa8a (repair margins, since taken back), the full run: SIGNOFF FAIL, 27 passed (DRC, IR, routing, LVS, clocks and the rest); open: slack (-105.3 ps), electrical (20 slew pins); the record check failed only on the figures that `--record` wrote for the failing run, which are not committed | 2026-12-27-top-fourth-layout, 2026-12-27-top-eco-detours |
 
 ## Test command
 
@@ -142,8 +145,8 @@ unmatched constraints in each mode, macro legality, supplies), the floorplan
 and scan check against the planned floorplan and its bad cases, and `signoff
 run --early` on the placed partition and on the top's netlist. From a clean
 clone with an empty `HOME` it took 15 minutes 35 seconds on 15 cores at
-commit 975e28e, and passed (17 minutes 32 seconds at commit 6aa9158 on 14
-cores, with the top's ECO running beside it).
+commit 975e28e, and passed; at commit 1b7690c it passed in 28 minutes 13
+seconds on 3 cores, with the top's ECO running beside it.
 
 `make signoff` builds both levels to GDS and their hand-off views (`make
 views`: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC), runs
@@ -211,7 +214,11 @@ Open:
 - The ECO's repairs judge the nets that they make on straight lines over
   the partitions, which the routes go round: the repairs left no setup
   miss and sign-off read 18. Margins for that gap (20 ps of setup, 20% of
-  slew) are the next trial.
+  slew, commit 08afa8a) made it worse, -105.3 ps on 11 endpoints, through
+  more buffers and more rerouted nets; they are back at 0. The head
+  (commit 81d028d) differs from the best measured ECO (c039ac6) only in
+  keeping the leaf nets in their clock range, which has not been run on
+  its own.
 - Clock wires that the pre-route fixed are not checked by the router:
   after the ECO of 925a183, three of four shorts and three corner-spacing
   breaks were such wires against cells or nets that the ECO changed. The
@@ -227,8 +234,9 @@ Open:
 - Flat timing over both levels after the ECO of commit c039ac6: setup
   -31.9 ps at SS (58 endpoints); hold passes.
 - The clock-layer rule at the top: 500 shapes after the ECO of commit
-  c039ac6, which routed the leaf nets as signal nets (383 leaf shapes;
-  that change is being taken out), 249 after the ECO of 337cb86 (136 on 68
+  c039ac6, which routed the leaf nets as signal nets (383 leaf shapes),
+  301 after the ECO of 08afa8a with the leaf nets in their clock range
+  again (163 trunk, 138 leaf), 249 after the ECO of 337cb86 (136 on 68
   trunk nets, 113 on 19 leaf nets), 135 after the ECO of 925a183, 1,829 on
   the third layout after its ECO. The ECO's reroute keeps no layer bound
   for the clock nets that it routes again. Blockages over the rerouted leaf nets
