@@ -145,8 +145,9 @@ unmatched constraints in each mode, macro legality, supplies), the floorplan
 and scan check against the planned floorplan and its bad cases, and `signoff
 run --early` on the placed partition and on the top's netlist. From a clean
 clone with an empty `HOME` it took 15 minutes 35 seconds on 15 cores at
-commit 975e28e, and passed; at commit 1b7690c it passed in 28 minutes 13
-seconds on 3 cores, with the top's ECO running beside it.
+commit 975e28e, and passed; at commit 1f96196 it passed in 17 minutes 2
+seconds on 15 cores (28 minutes 13 seconds on 3 cores at commit 1b7690c,
+with the top's ECO running beside it).
 
 `make signoff` builds both levels to GDS and their hand-off views (`make
 views`: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC), runs
