@@ -727,6 +727,12 @@ path, gets a buffer halfway along its own route, because the resizer sees
 only the straight line between the pins. Only then do the repairs run, on
 the routed parasitics for every net that the ECO leaves and on placement
 estimates for the nets that it changes.
+
+Those estimates are straight lines, and the routes of the new nets go round
+the partitions, so the ECO runs a second round with the same steps on the
+first round's routed result, extracted again. What the first reroute moved
+(a few endpoints by tens of ps and a few dozen slew pins) is then timed on
+its routed wires, and the second round changes far fewer nets.
 Each partition is hardened with its own tree, and the top sees it through the
 partition's timing view, whose clock arcs include that tree. The trunk routes
 on M5 and M6, because M7 leaves only minimum-width wires between its reserved

@@ -11,8 +11,30 @@
 # run 2026-12-26-top-routed). And it writes what it did into the log by
 # class, for the run records.
 
+# The ECO runs in two rounds (TOP_ECO_ROUND). The first starts from the
+# detailed route; the second starts from the first round's routed result,
+# extracted again, and repairs what the first round's reroute moved: the
+# repairs time the nets that they make on placement estimates, and their
+# routes go round the partitions (setup -13.8 ps on 18 endpoints and slew
+# over on 29 pins after the first round alone, run
+# 2026-12-27-top-eco-detours). Each round reads the markers that the route
+# before it left, and writes its own router report.
+set top_eco_round [expr {[info exists ::env(TOP_ECO_ROUND)] ? $::env(TOP_ECO_ROUND) : 1}]
+if {$top_eco_round == 1} {
+  set top_eco_input 5_route
+  set top_eco_markers $::env(REPORTS_DIR)/5_route_drc.rpt
+  set top_eco_report $::env(REPORTS_DIR)/5_eco_drc.rpt
+} elseif {$top_eco_round == 2} {
+  set top_eco_input 5_5_eco
+  set top_eco_markers $::env(REPORTS_DIR)/5_eco_drc.rpt
+  set top_eco_report $::env(REPORTS_DIR)/5_6_eco_drc.rpt
+} else {
+  utl::error FLW 969 "top ECO: round $top_eco_round is neither 1 nor 2"
+}
+puts "top ECO: round $top_eco_round on $top_eco_input.odb"
+
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+load_design $top_eco_input.odb $top_eco_input.sdc
 
 # Worst slack and total negative slack of one side at one corner; the
 # worst path when none fails, and none where nothing is timed
@@ -56,7 +78,7 @@ source $::env(TOP_FLOW)/clock_layers.tcl
 # The wires are read as reduced models, which the resizer keeps; it
 # estimates afresh every net that it finds without one.
 foreach corner {slow fast} {
-  read_spef -reduce -corner $corner $::env(RESULTS_DIR)/5_route.spef
+  read_spef -reduce -corner $corner $::env(RESULTS_DIR)/$top_eco_input.spef
 }
 
 # Estimate every net that the ECO changes from its placement
@@ -1055,7 +1077,7 @@ dict for {name record} $before {
 
 # Find the nets that the router left with violations
 set marked [dict create]
-set report $::env(REPORTS_DIR)/5_route_drc.rpt
+set report $top_eco_markers
 if {![file readable $report]} {
   utl::error FLW 960 "top ECO: no router report $report"
 }
@@ -1410,7 +1432,7 @@ foreach net $leaf_rerouted {
   $net setSigType CLOCK
 }
 # The database as the router takes it, for probes of the reroute
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
+orfs_write_db $::env(RESULTS_DIR)/[expr {$top_eco_round == 1 ? "5_4" : "5_6"}]_eco_placed.odb
 
 # Route in single steps
 # The first step routes, in tiles of 28 gcells, only the nets without wires
@@ -1424,12 +1446,17 @@ orfs_write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
 # wire in the database, so freeing it and routing again from the first
 # step would only repeat the stop. The next repair step, on tiles shifted
 # by another offset, goes on from where the router stands instead, up to
-# four such stops.
+# four such stops. The steps start at an offset of -10 gcells: on the
+# fourth layout the steps at offsets 0 and -5 stopped so in every ECO, at
+# the same two flop pins (u_release.pending[0][462] SI and
+# g_link[4].u_drain_west.out_data[25] D), after 17 and 2 minutes of work
+# that the stop threw away, and the step at -10 went through (run
+# 2026-12-27-top-eco-detours).
 proc top_eco_route {report steps} {
   detailed_route -single_step_dr -output_drc $report -verbose 1
   drt::step_dr 28 0 3 8 0 64 0.95 3 1
   set cost 32
-  set offsets {0 -5 -10 -2 -7 -12}
+  set offsets {-10 0 -5 -2 -7 -12}
   set stops 0
   for {set index 0} {$index < $steps} {incr index} {
     set markers [drt::detailed_route_num_drvs]
@@ -1451,7 +1478,7 @@ proc top_eco_route {report steps} {
 
 # The sweep can stop the same way on a pin of a net that keeps its routed
 # wires; the wires of that net come off, and the router runs again.
-set report $::env(REPORTS_DIR)/5_eco_drc.rpt
+set report $top_eco_report
 set markers -1
 for {set attempt 0} {$attempt < 6} {incr attempt} {
   file delete $report
