@@ -157,6 +157,12 @@ export LINK_ECO_HOLD_MARGIN = 10
 # routed setup worse
 export TOP_ECO_SETUP_MARGIN = 0
 export TOP_ECO_SLEW_MARGIN = 0
+# The second round's setup and hold margins (ps). It repairs a few
+# endpoints within tens of ps on routed wires, and its new nets are again
+# timed on estimates until they are routed; hold read +4.4 ps at the fast
+# corner after the first round on the fourth layout.
+export TOP_ECO2_SETUP_MARGIN = 5
+export TOP_ECO2_HOLD_MARGIN = 5
 export LINK_ECO_SETUP = 1
 export LINK_ECO_ROUTE_PASSES = 12
 

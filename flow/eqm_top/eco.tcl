@@ -31,7 +31,24 @@ if {$top_eco_round == 1} {
 } else {
   utl::error FLW 969 "top ECO: round $top_eco_round is neither 1 nor 2"
 }
-puts "top ECO: round $top_eco_round on $top_eco_input.odb"
+# The second round leaves the clock as the first round left it (clock
+# balance, clock slew and useful skew off): in its first trial it resized
+# 64 routed leaf drivers, whose nets the resizer then timed on placement
+# estimates, and the setup repair started from -32.1 ps where the routed
+# wires read -12.3. Its setup repair neither removes buffers nor clones
+# gates: the removal joins two nets' global routes and stopped on a pin off
+# the first round's route (GRT-0703), and a cloned clock gate makes a new
+# clock net. Its margins are its own (TOP_ECO2_SETUP_MARGIN,
+# TOP_ECO2_HOLD_MARGIN), since it changes far fewer nets than the first.
+set top_eco_setup_options {}
+if {$top_eco_round == 2} {
+  set ::env(TOP_ECO_CLOCK) 0
+  set ::env(TOP_ECO_CLOCK_SLEW) 0
+  set ::env(TOP_ECO_SETUP_MARGIN) $::env(TOP_ECO2_SETUP_MARGIN)
+  set ::env(LINK_ECO_HOLD_MARGIN) $::env(TOP_ECO2_HOLD_MARGIN)
+  set top_eco_setup_options {-skip_buffer_removal -skip_gate_cloning}
+}
+puts "top ECO: round $top_eco_round on $top_eco_input.odb, setup margin $::env(TOP_ECO_SETUP_MARGIN) ps, hold margin $::env(LINK_ECO_HOLD_MARGIN) ps, clock steps [expr {$::env(TOP_ECO_CLOCK) ? "on" : "off"}]"
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $top_eco_input.odb $top_eco_input.sdc
@@ -1009,7 +1026,7 @@ top_eco_summary "before the repairs"
 # setup worse, -105.3 ps on 11 endpoints (run 2026-12-27-top-eco-detours).
 repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -verbose
 if {$::env(LINK_ECO_SETUP)} {
-  repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+  repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -repair_tns 100 {*}$top_eco_setup_options -verbose
 }
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $::env(LINK_ECO_HOLD_MARGIN) -verbose
