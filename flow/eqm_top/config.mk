@@ -157,14 +157,22 @@ export LINK_ECO_HOLD_MARGIN = 10
 # routed setup worse
 export TOP_ECO_SETUP_MARGIN = 0
 export TOP_ECO_SLEW_MARGIN = 0
-# The second round's setup and hold margins (ps). It repairs a few
-# endpoints within tens of ps on routed wires, and its new nets are again
-# timed on estimates until they are routed; hold read +4.4 ps at the fast
-# corner after the first round on the fourth layout.
-export TOP_ECO2_SETUP_MARGIN = 5
-export TOP_ECO2_HOLD_MARGIN = 5
 export LINK_ECO_SETUP = 1
 export LINK_ECO_ROUTE_PASSES = 12
+
+# ECO second round
+# Settings of the first round that the second round (eco.tcl) takes other
+# values of. It leaves the clock as the first round left it: in its first
+# trial on the fourth layout it resized 64 routed leaf drivers, whose nets
+# the resizer then timed on placement estimates, so that the setup repair
+# started from -32.1 ps where the routed wires read -12.3. It leaves out the
+# detours, whose estimate of a moved net stopped the second trial with a
+# segmentation fault in the estimator (computeAverageCutResistance). It
+# repairs a few endpoints within tens of ps on routed wires, and the nets
+# that it makes are again timed on estimates until routed: setup and hold
+# get 5 ps of margin (hold read +4.4 ps at the fast corner after the first
+# round).
+export TOP_ECO2_SETTINGS = TOP_ECO_CLOCK=0 TOP_ECO_CLOCK_SLEW=0 TOP_ECO_DETOUR=0 TOP_ECO_SETUP_MARGIN=5 LINK_ECO_HOLD_MARGIN=5
 
 # Finishing
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_rc.tcl

@@ -31,24 +31,23 @@ if {$top_eco_round == 1} {
 } else {
   utl::error FLW 969 "top ECO: round $top_eco_round is neither 1 nor 2"
 }
-# The second round leaves the clock as the first round left it (clock
-# balance, clock slew and useful skew off): in its first trial it resized
-# 64 routed leaf drivers, whose nets the resizer then timed on placement
-# estimates, and the setup repair started from -32.1 ps where the routed
-# wires read -12.3. Its setup repair neither removes buffers nor clones
-# gates: the removal joins two nets' global routes and stopped on a pin off
-# the first round's route (GRT-0703), and a cloned clock gate makes a new
-# clock net. Its margins are its own (TOP_ECO2_SETUP_MARGIN,
-# TOP_ECO2_HOLD_MARGIN), since it changes far fewer nets than the first.
+# The second round takes its own settings in place of some of the first
+# round's (TOP_ECO2_SETTINGS, a section of the config of its own, so that a
+# change there runs only the second round again). Its setup repair neither
+# removes buffers nor clones gates: the removal joins two nets' global
+# routes and stopped on a pin off the first round's route (GRT-0703), and a
+# cloned clock gate makes a new clock net.
 set top_eco_setup_options {}
 if {$top_eco_round == 2} {
-  set ::env(TOP_ECO_CLOCK) 0
-  set ::env(TOP_ECO_CLOCK_SLEW) 0
-  set ::env(TOP_ECO_SETUP_MARGIN) $::env(TOP_ECO2_SETUP_MARGIN)
-  set ::env(LINK_ECO_HOLD_MARGIN) $::env(TOP_ECO2_HOLD_MARGIN)
+  foreach setting $::env(TOP_ECO2_SETTINGS) {
+    if {![regexp {^(\w+)=(\S+)$} $setting -> name value] || ![info exists ::env($name)]} {
+      utl::error FLW 970 "top ECO: TOP_ECO2_SETTINGS holds $setting, which sets no setting of the first round"
+    }
+    set ::env($name) $value
+  }
   set top_eco_setup_options {-skip_buffer_removal -skip_gate_cloning}
 }
-puts "top ECO: round $top_eco_round on $top_eco_input.odb, setup margin $::env(TOP_ECO_SETUP_MARGIN) ps, hold margin $::env(LINK_ECO_HOLD_MARGIN) ps, clock steps [expr {$::env(TOP_ECO_CLOCK) ? "on" : "off"}]"
+puts "top ECO: round $top_eco_round on $top_eco_input.odb, setup margin $::env(TOP_ECO_SETUP_MARGIN) ps, hold margin $::env(LINK_ECO_HOLD_MARGIN) ps, clock balance $::env(TOP_ECO_CLOCK), clock slew $::env(TOP_ECO_CLOCK_SLEW) ps, detours $::env(TOP_ECO_DETOUR) um"
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $top_eco_input.odb $top_eco_input.sdc

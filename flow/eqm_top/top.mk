@@ -53,7 +53,7 @@ TOP_IR_INPUTS = $(TOP_STAMPS)/floorplan.hash $(TOP_SCRIPTS)/ir.tcl $(TOP_SCRIPTS
 # Each stage hashes its own section of the config, so that a setting of a
 # later stage restarts the flow there. Lines above the first of these
 # headings belong to synthesis.
-TOP_SECTIONS = Floorplan|Placement|Clock tree|Routing|Detailed routing|ECO|Finishing
+TOP_SECTIONS = Floorplan|Placement|Clock tree|Routing|Detailed routing|ECO|ECO second round|Finishing
 top_section = awk -v want='$(1)' 'BEGIN {section = "early"} /^\# ($(TOP_SECTIONS))$$/ {section = substr($$0, 3)} section == want' $(TOP_CONFIG)
 
 # Rewrite a stage's hash only when the content of its inputs changed, so
@@ -90,7 +90,7 @@ $(TOP_STAMPS)/eco.hash: $(TOP_STAMPS)/route.hash top-hash-force
 	$(call top_hash,$@,$(TOP_ECO_INPUTS),ECO)
 
 $(TOP_STAMPS)/eco2.hash: $(TOP_STAMPS)/eco.hash top-hash-force
-	$(call top_hash,$@,$(TOP_ECO2_INPUTS))
+	$(call top_hash,$@,$(TOP_ECO2_INPUTS),ECO second round)
 
 $(TOP_STAMPS)/final.hash: $(TOP_STAMPS)/eco2.hash top-hash-force
 	$(call top_hash,$@,$(TOP_FINAL_INPUTS),Finishing)
