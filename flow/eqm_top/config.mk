@@ -141,6 +141,9 @@ export TOP_ECO_DETOUR = 60
 export TOP_ECO_WIRE_SLEW = 290
 export TOP_ECO_WIRE_LENGTH = 150
 export TOP_ECO_WIRE_BUFFER = BUFx6f_ASAP7_75t_L
+# Buffers of port nets with a pin over this slew (ps, slow, routed) move
+# beside their ports; 0 leaves them (the first round).
+export TOP_ECO_PORT_SLEW = 0
 # Leaf clock nets that the ECO routes again get blockages on M5 to M7 over
 # their pins' box grown by this many um (negative: no blockages). Off: on
 # the third layout at 2 um, 83 leaf nets took 90,169 blockage pieces round
@@ -172,7 +175,7 @@ export LINK_ECO_ROUTE_PASSES = 12
 # that it makes are again timed on estimates until routed: setup and hold
 # get 5 ps of margin (hold read +4.4 ps at the fast corner after the first
 # round).
-export TOP_ECO2_SETTINGS = TOP_ECO_CLOCK=0 TOP_ECO_CLOCK_SLEW=0 TOP_ECO_DETOUR=0 TOP_ECO_SETUP_MARGIN=5 LINK_ECO_HOLD_MARGIN=5
+export TOP_ECO2_SETTINGS = TOP_ECO_CLOCK=0 TOP_ECO_CLOCK_SLEW=0 TOP_ECO_DETOUR=0 TOP_ECO_PORT_SLEW=290 TOP_ECO_SETUP_MARGIN=10 LINK_ECO_HOLD_MARGIN=5
 
 # Finishing
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_rc.tcl

@@ -1015,6 +1015,64 @@ if {$::env(TOP_ECO_DETOUR) > 0} {
 if {$::env(TOP_ECO_WIRE_SLEW) > 0} {
   top_eco_routed_wires $before $::env(TOP_ECO_WIRE_SLEW) $::env(TOP_ECO_WIRE_LENGTH) $::env(TOP_ECO_WIRE_BUFFER)
 }
+# Port buffers far from their ports
+# The placer put the buffers of some scan ports beside the chain's first or
+# last register in the spine, 121 um from their ports at the die's edge, and
+# the routed wire between port and buffer read up to 353.8 ps of slew at SS
+# after the ECO's second round (scan_in[19], scan_in[31], scan_in[35],
+# scan_out[9], scan_out[29]; run 2026-12-27-top-eco-rounds). The long-wire
+# step leaves port nets alone, and the repairs cannot buffer a net that a
+# port drives or loads. Each buffer of a port net whose pin at the port's
+# side is over the target moves to the middle of the port net's route and
+# takes the long-wire buffer's size, so that the long wire is split in two
+# halves, each with a strong driver. The two nets keep their routed
+# parasitics until the reroute: the estimator's own command stops the
+# session (segmentation fault in computeAverageCutResistance) on a net with
+# a port or partition pin, as on the detours of a trial of the second round.
+proc top_eco_port_buffers {slew_target cell} {
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} {
+    utl::error FLW 972 "top ECO: no cell $cell for the port buffers"
+  }
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} continue
+    set iterm [lindex $iterms 0]
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || ![string match BUF* [[$inst getMaster] getName]]} continue
+    set pin [top_eco_sta_pin $inst [[$iterm getMTerm] getName]]
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $slew_target} continue
+    set box [$bterm getBBox]
+    set bx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set by [expr {([$box yMin] + [$box yMax]) / 2}]
+    lassign [$iterm getAvgXY] ok ix iy
+    if {!$ok} {
+      utl::error FLW 973 "top ECO: port buffer pin [$inst getName]/[[$iterm getMTerm] getName] has no shape"
+    }
+    lassign [top_eco_wire_point $net $bx $by $ix $iy] px py
+    if {$px eq ""} {
+      utl::error FLW 974 "top ECO: port net [$net getName] has no wire to take the middle of"
+    }
+    lassign [$inst getLocation] x0 y0
+    if {[[$inst getMaster] getName] ne $cell} {
+      $inst swapMaster $master
+    }
+    $inst setLocation [expr {int($px)}] [expr {int($py)}]
+    puts [format "top ECO: port buffer %s of %s (%.1f ps) moved %.1f um to the middle of its port net, now %s" [$inst getName] [$bterm getName] \
+        $slew [expr {(abs($px - $x0) + abs($py - $y0)) / $dbu}] $cell]
+    incr moved
+  }
+  puts "top ECO: $moved port buffers moved"
+}
+if {$::env(TOP_ECO_PORT_SLEW) > 0} {
+  top_eco_port_buffers $::env(TOP_ECO_PORT_SLEW) $::env(TOP_ECO_WIRE_BUFFER)
+}
 top_eco_summary "before the repairs"
 
 # Repair capacitance and slew, then setup and hold
