@@ -62,3 +62,8 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,no
 2026-12-27-top-eco-detours,2026-12-27,c039ac6,eqm_top,sign-off --only after the ECO (fourth layout),-0.0138,-0.1337,0.0045,,0,,,slack and electrical open; clocks routing lvs clean; 29 slew pins; skew 99.1 ps SS (make clock-tree passes); flat setup -31.9 ps; clock-layer rule 500
 2026-12-27-top-eco-detours,2026-12-27,08afa8a,eqm_top,ECO with repair margins 20 ps and 20% (fourth layout),,,0.0100,,0,,,265 repair_design buffers; 5346 nets routed again; 62 min; 31.4 GB
 2026-12-27-top-eco-detours,2026-12-27,08afa8a,eqm_top,sign-off after the ECO with margins (fourth layout),-0.1053,-0.5228,0.0050,,0,,,SIGNOFF FAIL 27 passed (DRC and IR 1.58% pass); open slack and electrical (20 slew pins); skew 98.4 ps SS; flat setup -105.3 ps; clock-layer rule 301; margins set back to 0 in 81d028d
+2026-12-27-top-eco-rounds,2026-12-27,22dd91b,eqm_top,ECO round 1 (fourth layout),-0.0145,-0.1309,0.0044,,0,,,same code for round 1 in every later commit; repair steps from offset -10; 3784 nets routed again; 27 min; 31.1 GB; figures after its reroute and extraction
+2026-12-27-top-eco-rounds,2026-12-27,17fcce2,eqm_top,ECO round 2 with 5 ps margins (fourth layout),,,,,0,,,clock steps and detours off; 37 cells changed; 263 nets routed again; 20 min
+2026-12-27-top-eco-rounds,2026-12-27,17fcce2,eqm_top,sign-off --record stopped in its DRC (fourth layout),-0.0028,-0.0028,,,,,,slack (1 endpoint) and electrical (5 scan-port slew pins) open; every other finished check passed; run stopped with the own checks
+2026-12-27-top-eco-rounds,2026-12-27,0fdb660,eqm_top,ECO round 2 with port buffers and 10 ps setup margin (fourth layout),,,0.0057,,0,,,8 port buffers moved; 51 cells changed; 343 nets routed again; 18 min
+2026-12-27-top-eco-rounds,2026-12-27,0fdb660,eqm_top,sign-off --record (fourth layout),0.0017,0,0.0057,,0,,,SIGNOFF PASS 29 checks; IR 1.58%; clock pin slew 53.9 ps; port skew 35.7 ps; clock-tree 99.8 ps SS; flat setup -15.6 ps (reset into u_link7); clock-layer rule 177

@@ -13,70 +13,37 @@ the release counts and the AHB-Lite register block.
 ![eqm_top routed](runs/eqm_top_route.png)
 
 The picture is the routed fourth layout of the top after the ECO of
-commit c039ac6 (run 2026-12-27-top-eco-detours), M2 to M6: the
-eight partitions in two rows with their link edges outward, the spine
-between them with the release counts in its middle, the west column, and the
-edge strips. The routed partition alone is in `runs/eqm_link_route.png`.
+commit 0fdb660 (run 2026-12-27-top-eco-rounds), M2 to M6: the eight
+partitions in two rows with their link edges outward, the spine between
+them with the release counts in its middle, the west column, and the edge
+strips. The routed partition alone is in `runs/eqm_link_route.png`.
 
-**Status: not signed off.** The partition `eqm_link` is signed off:
-`signoff run` passes 28 checks with the rest not applicable (run
-2026-12-26-link-clock-layers, flow at commit 1347769), now with the
-clock-layer ECO in `make link-eco`, which brings the project's clock-layer
-rule in it to 0 by its own count (1,041 before), and `make
-manufacturability` reads 0 there. The top `eqm_top` has been routed,
-streamed out with the partitions' GDS and run through `signoff run` four
-times. The third layout (run 2026-12-26-top-balanced-tree: tree of commit
-de20848 with column buffers at the partition pins, repeaters on the trunk
-and early leaves raised; trunk nets routed before the signal nets; RTL of
-commit d28399d) routed in 3 h 08 min to 50 router markers. It was measured
-without the ECO stage, as the second was: setup -123.5 ps at SS on 33
-endpoints (133 on the second layout), hold passing at every corner (-16.1
-ps at FF before), clock pin slew 79.2 ps on 5 pins (102.2 ps on 21),
-5 shorts, the DRC deck finding nothing, IR 0.42% and 0.70% at the bumps. The skew through the hierarchy did not come down: 134.6 ps at SS
-(129.3 before), 95.3 at TT, 72.0 at FF; the routed trunk is faster than its
-estimate at every stage, most on the branches with the most stages. The
-top's own ECO stage (`flow/eqm_top/eco.tcl`) balances the clock, sizes the
-clock leaves and repairs on the routed wires. Its reroute had never ended
-because the clock nets kept the tree builder's double-spacing rule, under
-which the router, reading the routed wires back, finds thousands of false
-markers at clock pins. With the rule taken off, the ECO on the third
-layout routed to 0 markers in 26 minutes at 12 threads (run
-2026-12-26-top-eco-spacing-rule). Measured there, `signoff run` passes 24
-checks, with routing and LVS clean; setup misses by 62.9 ps at SS on 10
-endpoints (123.5 ps on 33 before the ECO), hold by 2.1 ps at FF on one
-scan input, clock pin slew by 22.2 ps on 2 pins and slew on 101 pins, and
-the skew through the hierarchy reads 110.8 ps at SS against 100. The
-fourth layout (leaf nets of the clock routed first, the tree's buffers
-held through the global route's repair) routed in 4 h 21 min to 149
-markers, and its clock came out of the route with a spread of 97.5 ps
-through the hierarchy (late, slow, the flow's extraction; 122.6 ps on the
-third layout). Its ECO, now with a buffer on each long routed wire that
-the resizer's straight-line view misses and useful skew bounded by the
-clock plan, routed the 3,563 changed and marked nets to 1 marker, an M2
-short between `_14698_` and `_29261_` (run 2026-12-27-top-fourth-layout).
-Measured by the full sign-off run after that ECO, the skew through the
-hierarchy is 100.1 ps at SS (110.8 on the third layout) and the
-clock-layer rule counts 135 shapes (1,829), but setup misses by 106.1 ps
-at SS (62.9), the route has 4 shorts and 3 spacing breaks where the ECO
-met clock wires fixed by the pre-route, and slew is over on 49 pins
-(101). The ECO of commit 337cb86 (long-wire buffers after the driver's
-size, clock wires freed for the reroute) routed to 0 markers; on it
-routing and LVS are clean, setup misses by 68.2 ps on 11 endpoints and
-hold by 1.3 ps on one scan input, skew reads 100.2 ps, and the clock-layer
-rule rises to 249 shapes. The ECO of commit c039ac6 estimates every net
-that it changes from its placement (the resizer had timed them without
-wire), moves or copies logic that strays from its failing path, and puts
-the long-wire buffers and a buffer for each far clock pin ahead of the
-repairs (run 2026-12-27-top-eco-detours). On it, routing, LVS and the
-clocks check are clean, hold passes, setup misses by 13.8 ps at SS on 18
-endpoints, slew is over on 29 pins, the skew through the hierarchy reads
-99.1 ps at SS and passes, and flat timing reads -31.9 ps; the clock-layer
-rule rose to 500 shapes, because that ECO also routed the leaf nets as
-signal nets. A further ECO with repair margins of 20 ps and 20% (commit
-08afa8a) made setup worse (-105.3 ps on 11 endpoints) and was taken back
-(commit 81d028d); its full sign-off run passed every other check but
-slack, electrical and the record, DRC and IR included. The figures below
-come from the runs named beside them (records in `runs/`).
+**Status: both levels pass `signoff run`; the block is not yet released.**
+The partition `eqm_link` is SIGNOFF PASS with 28 checks (run
+2026-12-26-link-clock-layers, flow at commit 1347769), and its clock-layer
+rule reads 0 after the clock-layer ECO in `make link-eco`. The top
+`eqm_top`, with its eight partitions merged, is SIGNOFF PASS with 29 checks
+and its figures recorded in `runs/signoff.csv` (run
+2026-12-27-top-eco-rounds, flow at commit 0fdb660): setup +1.7 ps at SS,
+hold +5.7 ps at FF, routing, LVS and DRC clean, IR 1.58% at the bumps,
+clock pin slew 53.9 ps, port-register skew 35.7 ps. It was closed on the
+fourth layout (run 2026-12-27-top-fourth-layout: clock leaf nets and
+trunk routed before the signal nets, 4 h 21 min of detailed route) by
+the top's ECO stage in two rounds. The first round balances the clock on
+the routed parasitics, takes logic off detours, buffers long routed
+wires and repairs on placement estimates for the nets it changes; the
+second round runs the same repairs on the first round's routed result,
+extracted again, with the clock left alone, and moves port buffers that
+the placer left far from their ports. The first round alone left setup
+-13.8 ps on 18 endpoints and 29 slew pins (run
+2026-12-27-top-eco-detours).
+
+Two of the project's own checks on the final layouts are still open, so
+the block is not released (see the open list below): flat timing over
+both levels (setup -15.6 ps into one partition) and the clock-layer rule
+at the top (177 shapes). `make signoff` has not yet run from a clean
+checkout. The figures below come from the runs named beside them
+(records in `runs/`).
 
 ## Targets and results
 
@@ -105,13 +72,13 @@ come from the runs named beside them (records in `runs/`).
 | `clk_core` insertion delay, `eqm_link` alone | 600 ps through the hierarchy | at most 332 ps at SS | 2026-12-25-link-route |
 | `clk_core` skew and insertion through the hierarchy, flow estimate at the top's clock tree (late arrivals, SS, placement parasitics) | 100 ps, 600 ps | spread 95.7 ps, largest 605.3 ps; top registers alone 526.1 to 593.1 ps (504.8 to 599.2 on the second layout) | 2026-12-26-top-balanced-tree |
 | `clk_core` skew at the port registers (signoff clocks) | 55.6 ps | fourth layout after the ECO: 37.0 ps at SS (third layout after its ECO: 44.1 ps) | 2026-12-27-top-fourth-layout |
-| `clk_core` skew and insertion through the hierarchy (`make clock-tree`, routed top) | 100 ps, 600 ps | fourth layout after the ECO of commit c039ac6: skew 99.1 ps SS, 74.9 TT, 66.2 FF; insertion 541.3 ps SS; passes (after the ECO of 337cb86: 100.2 ps; third layout after its ECO: 110.8 ps) | 2026-12-27-top-eco-detours |
-| flat timing, both levels (`make flat-timing` checks, from the `make clock-tree` sessions, routed top, boundary nets joined) | slack 0 at SS and FF, both modes | fourth layout after the ECO of commit c039ac6: setup -31.9 ps at SS (58 endpoints), hold +4.4 ps at FF (after the ECO of 337cb86: -88.9 ps, -1.3 ps); every loaded net has parasitics | 2026-12-27-top-eco-detours |
+| `clk_core` skew and insertion through the hierarchy (`make clock-tree`, routed top) | 100 ps, 600 ps | fourth layout after the ECO of commit 0fdb660: skew 99.8 ps SS, 74.7 TT, 66.1 FF; insertion 541.5 ps SS; passes (after the ECO of c039ac6: 99.1 ps; third layout after its ECO: 110.8 ps) | 2026-12-27-top-eco-rounds |
+| flat timing, both levels (`make flat-timing` checks, from the `make clock-tree` sessions, routed top, boundary nets joined) | slack 0 at SS and FF, both modes | fourth layout after the ECO of commit 0fdb660: setup -15.6 ps at SS (19 endpoints, all the reset paths from the top into `u_link7`), hold +4.4 ps at FF (after the ECO of c039ac6: -31.9 ps on 58, +4.4 ps); every loaded net has parasitics | 2026-12-27-top-eco-rounds |
 | SLVT share | at most 35% of cells | 8.04% of the block's cells | `make cells-and-area` on 2026-12-26-top-routed |
 | manufacturability, clock layers, partition | 0 | 0 (1,041 before the clock-layer ECO) | 2026-12-26-link-clock-layers, `make manufacturability` in 2026-12-26-top-routed |
 | manufacturability, padding | 0 | 0 in the partition and in the routed top | 2026-12-26-top-balanced-tree |
 | manufacturability, reserved M7 tracks | 0 | 0 in the partition (no M7) and in the routed top (367,251 M7, V6 and V7 shapes) | 2026-12-26-top-balanced-tree |
-| manufacturability, clock layers, top | 0 | 500 on the fourth layout after the ECO of commit c039ac6, which routed the leaf nets as signal nets: 117 trunk, 383 leaf shapes (249 after the ECO of 337cb86, which frees the clock wires for its reroute: 136 trunk, 113 leaf; 135 after the ECO of 925a183 with the clock wires fixed; 1,829 on the third layout after its ECO) | 2026-12-27-top-eco-detours |
+| manufacturability, clock layers, top | 0 | 177 on the fourth layout after the ECO of commit 0fdb660: 112 trunk, 65 leaf shapes (301 after the ECO of 08afa8a; 500 after the ECO of c039ac6, which routed the leaf nets as signal nets; 1,829 on the third layout after its ECO) | 2026-12-27-top-eco-rounds |
 | four-state reset (`make four-state`) | no unknown control output | 0 at both levels, with the RTL of commit d28399d (Icarus could not compile the release counts before it) | 2026-12-26-top-routed |
 | scan shift through every chain (`make scan-shift`) | every chain | every chain of both levels shifts through | 2026-12-26-top-routed |
 | channels between partitions | at most 12 um | 10.2 um (floorplan from the partition's abstract) | 2026-12-25-top-ir-partition |
@@ -120,14 +87,14 @@ come from the runs named beside them (records in `runs/`).
 | top setup and hold after the clock tree | slack 0 | setup -82.8 ps after repair (TNS -0.33 ns, 13 endpoints, 8 of them release counts to a clock-gate enable); hold +9.9 ps at FF | 2026-12-26-top-balanced-tree |
 | top global route | no overflow | fourth layout: 0 overflow, 14.27% of resources; after its repair, with the tree's buffers held, -77.3 ps on 13 endpoints, hold +10.0 ps; leaf nets routed first with 0 shapes over the clock-layer rule, then the trunk with 43 (third layout: -84.1 ps on 15 endpoints, 41 trunk shapes, leaf nets left to the detailed route) | 2026-12-26-top-eco-spacing-rule |
 | top detailed route | clean | fourth layout: 149 markers after its 16 passes (33,527 after pass 0, 1,446 after pass 3), 4 h 21 min at 12 threads, 25.2 GB (third layout: 50 markers, 3 h 08 min) | 2026-12-27-top-fourth-layout |
-| top ECO stage (`make top-eco`) on the routed top | clean | fourth layout, ECO of commit c039ac6: 0 router markers, no net without wires, 3,784 nets routed again, 52 minutes with the extraction at 12 threads, 31.5 GB (ECO of 925a183: 1 marker, 45 minutes; third layout: 0 markers, 26 minutes) | 2026-12-27-top-eco-detours |
+| top ECO stage (`make top-eco1`, `make top-eco`) on the routed top | clean | fourth layout, ECO of commit 0fdb660: round 1 3,784 nets routed again in 24 minutes with its extraction, round 2 343 nets in 18 minutes, 0 router markers after each, no net without wires, 32.1 GB at the peak at 12 threads (ECO of c039ac6 in one round: 0 markers, 52 minutes) | 2026-12-27-top-eco-rounds |
 | top static IR drop at the floorplan, partition abstract and 58.9 mW per partition (estimate) | 2.0% per rail (top share of 3%) | VDD 1.27%, VSS 1.23% | 2026-12-25-top-ir-partition |
-| top static IR drop at the bumps (signoff ir, partitions at their own run's power) | 2.0% per rail | fourth layout after the ECO of commit 08afa8a: 1.58% worst (after the ECO of 925a183: VDD 1.58%, VSS 1.49%; the same on the third layout after its ECO; 0.42%, 0.70% before it) | 2026-12-27-top-eco-detours |
+| top static IR drop at the bumps (signoff ir, partitions at their own run's power) | 2.0% per rail | fourth layout after the ECO of commit 0fdb660: 1.58% worst, 11.0 mV (the same after the ECO of 08afa8a and of 925a183; 0.42%, 0.70% on the third layout before its ECO) | 2026-12-27-top-eco-rounds |
 | `signoff run` of `eqm_link` | SIGNOFF PASS | SIGNOFF PASS, 28 checks, recorded in `runs/signoff.csv` | 2026-12-26-link-clock-layers |
-| top setup and hold, routed (signoff slack) | slack 0 | fourth layout after the ECO of commit c039ac6: setup -13.8 ps at SS (18 of 16,481 endpoints), hold passes at every corner (after the ECO of 337cb86: -68.2 ps on 11, hold -1.3 ps; third layout after its ECO: -62.9 ps on 10, -2.1 ps) | 2026-12-27-top-eco-detours |
-| top clock pin slew at TT (signoff clocks) | 60 ps | fourth layout after the ECO of commit c039ac6: passes, the clocks check clean (after the ECO of 337cb86: 81.2 ps on 2 of 7,490 pins) | 2026-12-27-top-eco-detours |
-| top slew at SS (signoff electrical) | 320 ps | fourth layout after the ECO of commit c039ac6: 29 pins over, worst 557.2 ps at a repair buffer's input; capacitance passes (after the ECO of 337cb86: 49 pins, 472.8 ps) | 2026-12-27-top-eco-detours |
-| `signoff run` of `eqm_top` | SIGNOFF PASS | fourth layout after the ECO of commit 925a183: SIGNOFF FAIL, 24 passed (DRC, IR, levels, parasitics, structure, equiv, crossings, gatesim, mutants, power, sdc and more); failed: routing, lvs (4 shorts, 3 spacing breaks); open: slack, clocks, electrical, record. After the ECO of commit 337cb86, `--only slack,clocks,electrical,routing,lvs`: routing and LVS clean; slack, clocks and electrical open. After the ECO of commit c039ac6, the same checks: routing, LVS and clocks clean (clocks fails only on its stale pending row, since removed); slack and electrical open. After the ECO of commit 08afa8a (repair margins, since taken back), the full run: SIGNOFF FAIL, 27 passed (DRC, IR, routing, LVS, clocks and the rest); open: slack (-105.3 ps), electrical (20 slew pins); the record check failed only on the figures that `--record` wrote for the failing run, which are not committed | 2026-12-27-top-fourth-layout, 2026-12-27-top-eco-detours |
+| top setup and hold, routed (signoff slack) | slack 0 | fourth layout after the ECO of commit 0fdb660: setup +1.7 ps at SS, hold +5.7 ps at FF, every corner and both modes passing (after the first round alone, ECO of c039ac6: -13.8 ps on 18 of 16,481 endpoints) | 2026-12-27-top-eco-rounds |
+| top clock pin slew at TT (signoff clocks) | 60 ps | fourth layout after the ECO of commit 0fdb660: 53.9 ps, the clocks check clean; port-register skew 35.7 ps (after the ECO of 337cb86: 81.2 ps on 2 of 7,490 pins) | 2026-12-27-top-eco-rounds |
+| top slew at SS (signoff electrical) | 320 ps | fourth layout after the ECO of commit 0fdb660: no pin over; capacitance passes (after the first round alone, ECO of c039ac6: 29 pins over, worst 557.2 ps) | 2026-12-27-top-eco-rounds |
+| `signoff run` of `eqm_top` | SIGNOFF PASS | SIGNOFF PASS, 29 checks, recorded in `runs/signoff.csv`: fourth layout after the ECO of commit 0fdb660 (the ECO of 17fcce2 before it: setup -2.8 ps on one endpoint and 5 slew pins at scan-port buffers; the ECO of 08afa8a: SIGNOFF FAIL, 27 passed, setup -105.3 ps, 20 slew pins) | 2026-12-27-top-eco-rounds |
 
 ## Test command
 
@@ -161,7 +128,8 @@ Other targets: `make model` (the three Murphi models, outside CI), the
 partition stages `make link-synth` to `make link-route`, `make link-eco`,
 `make link-views`, the top stages `make top-synth`, `make top-floorplan`,
 `make top-place`, `make top-cts`, `make top-grt`, `make top-route`,
-`make top-eco` (repair and reroute on the routed top) and `make top-gds`,
+`make top-eco1` and `make top-eco` (the two rounds of repair and reroute on
+the routed top) and `make top-gds`,
 `make scripts-tests` (the bad cases of the own checks), `make pin-orders`
 (the pin orders in `doc/pins`), `make port-distance` (each top port's
 distance to its registers), `make top-paths` (the failing setup paths of a
@@ -198,53 +166,53 @@ Closed:
 - The partition `eqm_link`: SIGNOFF PASS with the run recorded (run
   2026-12-26-link-clock-layers, commit 1347769), and its hand-off views
   (`make link-views`).
+- The top `eqm_top`: SIGNOFF PASS with the run recorded (run
+  2026-12-27-top-eco-rounds, commit 0fdb660), on the fourth layout after
+  the two-round ECO. Its own `make clock-tree` passes on that layout.
 - The project's own checks (`scripts/`), each seen to fail on its bad case.
 - Pin orders of both levels (`doc/pins`), written from the partition's
   signed-off database and the top's floorplan.
 
 Open:
 
-- The top's SIGNOFF PASS. The fourth routed top after the ECO of commit
-  c039ac6 (run 2026-12-27-top-eco-detours) routes clean, passes LVS and
-  the clocks check, and passes hold; it misses setup (-13.8 ps at SS on 18
-  endpoints) and slew (29 pins at SS, worst at the inputs of buffers that
-  the repairs placed on straight-line estimates), and the record row. The
-  last full sign-off run was on the ECO of commit 925a183 (SIGNOFF FAIL, 24
-  passed); the later ECOs were judged by `--only
-  slack,clocks,electrical,routing,lvs`.
-- The ECO's repairs judge the nets that they make on straight lines over
-  the partitions, which the routes go round: the repairs left no setup
-  miss and sign-off read 18. Margins for that gap (20 ps of setup, 20% of
-  slew, commit 08afa8a) made it worse, -105.3 ps on 11 endpoints, through
-  more buffers and more rerouted nets; they are back at 0. The head
-  (commit 81d028d) differs from the best measured ECO (c039ac6) only in
-  keeping the leaf nets in their clock range, which has not been run on
-  its own.
+- Flat timing over both levels on the signed-off top: setup -15.6 ps at
+  SS on 19 endpoints. The worst path runs from the top's reset register
+  `g_link[7].g_mid.u_enq_mid.rst_n` into the reset tree of partition
+  `u_link7`, whose pin a BUFx2 at the top drives at 223.5 ps of slew; the
+  partition's timing view, which the ECO and sign-off read, does not charge
+  that slew. Hold passes (+4.4 ps at FF). A slew limit at the partitions'
+  pins in the top's ECO would let its repairs size such drivers.
+- Port budgets are referenced to the mean clock arrival of the level's
+  registers (the sign-off's `at_mean_arrival`). Flat, with the partitions'
+  registers in it, that mean was 531.6 ps where the top alone reads about
+  502 ps, so input paths read about 30 ps tighter in the flat check than
+  at the top (after the ECO of c039ac6 the input `gnt4_ready` read -31.9
+  ps flat against -0.1 ps at the top).
+- The ECO's second round leaves the clock, the detours, buffer removal
+  and gate cloning to the first: its clock-slew step resized routed leaf
+  drivers whose nets the resizer then timed on estimates, the removal
+  stopped on GRT-0703 on the first round's global route, and the
+  estimator's own command (`est::estimate_parasitic_net`) stops the
+  session with a segmentation fault on any net with a port or partition
+  pin. The second round's port-buffer step therefore leaves both nets of a
+  moved buffer on their routed parasitics until the reroute.
 - Clock wires that the pre-route fixed are not checked by the router:
   after the ECO of 925a183, three of four shorts and three corner-spacing
   breaks were such wires against cells or nets that the ECO changed. The
   ECO of 337cb86 frees them for its reroute, which cleared the routing and
   LVS checks but let the router move them with no layer bound.
-- Top timing after the ECO: the port input `gnt6_ready` and the release
-  class were placed on detours, which the ECO now takes off (moving or
-  copying the cells). The remaining misses are clock-gate enables at the
-  link edges, whose gates are clocked about 150 ps before their registers,
-  and the register block's `link_rdata` paths. The placement of the
-  release counts, or a register on the enables in the RTL (which restarts
-  the top at synthesis), would fix the cause.
-- Flat timing over both levels after the ECO of commit c039ac6: setup
-  -31.9 ps at SS (58 endpoints); hold passes.
-- The clock-layer rule at the top: 500 shapes after the ECO of commit
-  c039ac6, which routed the leaf nets as signal nets (383 leaf shapes),
-  301 after the ECO of 08afa8a with the leaf nets in their clock range
-  again (163 trunk, 138 leaf), 249 after the ECO of 337cb86 (136 on 68
-  trunk nets, 113 on 19 leaf nets), 135 after the ECO of 925a183, 1,829 on
-  the third layout after its ECO. The ECO's reroute keeps no layer bound
-  for the clock nets that it routes again. Blockages over the rerouted leaf nets
-  (written, `TOP_ECO_LEAF_MARGIN`, off) made the router's first step ten
-  times slower in a trial; the clock's ECO changes (leaf sizing, delay
-  buffers) belong before the clock pre-route instead, on the pre-routed
-  clock's own parasitics.
+- The clock-layer rule at the top: 177 shapes on the signed-off layout
+  (112 trunk, 65 leaf; 301 after the ECO of 08afa8a, 1,829 on the third
+  layout after its ECO). The trunk shapes read on the layout of the ECO
+  of c039ac6 lie, all but two, within 0.04 to 1.3 um of a pin of their
+  net, just beyond the window of one row height that the rule allows, most
+  at the clock gates' delay buffers in the spine; the leaf shapes are leaf
+  nets that the ECO's reroute took above M4, since it keeps no layer bound
+  for the clock nets that it routes again. Blockages over the rerouted
+  leaf nets (written, `TOP_ECO_LEAF_MARGIN`, off) made the router's first
+  step ten times slower in a trial. A clock-layer stage after the ECO, as
+  the partition has (`make link-eco`), or the clock's ECO changes moved
+  before the clock pre-route, would close it.
 - The detailed route of the fourth layout took 4 h 21 min and ended at
   149 markers, its last passes slower while the markers barely moved; the
   trunk passes of the clock pre-route stall for about 13 minutes each on
