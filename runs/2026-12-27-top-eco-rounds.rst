@@ -155,13 +155,18 @@ Own checks (``make clock-tree manufacturability flat-timing``, CPUs 12 to
 - ``make manufacturability``: clock-layer rule 177 shapes at the top (112
   trunk, 65 leaf; 301 after the ECO of 08afa8a, 249 after the ECO of
   337cb86); padding and the reserved M7 tracks 0 at both levels.
-- ``make flat-timing``: setup -15.6 ps at SS (func) on 19 endpoints, all
-  from the top's reset register ``g_link[7].g_mid.u_enq_mid.rst_n`` into
-  the reset tree of partition ``u_link7``; hold +4.4 ps at FF (inside
-  ``u_link1``). On that path a BUFx2 at the top drives the partition's
+- ``make flat-timing``: setup -15.6 ps at SS (func) on 19 endpoints; hold
+  +4.4 ps at FF (inside ``u_link1``). The worst path runs from the top's
+  reset register ``g_link[7].g_mid.u_enq_mid.rst_n`` into the reset tree
+  of partition ``u_link7``: a BUFx2 at the top drives the partition's
   reset pin at 223.5 ps of slew, and the partition's own input buffer then
   takes 141.6 ps; the partition's timing view, which the top's ECO and
-  sign-off read, does not charge that slew.
+  sign-off read, does not charge that slew. The check names only its
+  worst path; the same flat session run again with a list of every
+  failing endpoint put 18 of the 19 in ``u_link7`` (its enqueue and
+  dequeue counters, -15.6 to -0.05 ps, and one clock gate, -2.4 ps) and
+  the 19th at the enable of the top's clock gate ``_54689__clone1`` (-0.9
+  ps).
 
 Trunk shapes over the clock-layer rule, read on the layout of the ECO of
 c039ac6 (117 then): 115 of them lie within 0.04 to 1.3 um of a pin of

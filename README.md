@@ -73,7 +73,7 @@ checkout. The figures below come from the runs named beside them
 | `clk_core` skew and insertion through the hierarchy, flow estimate at the top's clock tree (late arrivals, SS, placement parasitics) | 100 ps, 600 ps | spread 95.7 ps, largest 605.3 ps; top registers alone 526.1 to 593.1 ps (504.8 to 599.2 on the second layout) | 2026-12-26-top-balanced-tree |
 | `clk_core` skew at the port registers (signoff clocks) | 55.6 ps | fourth layout after the ECO: 37.0 ps at SS (third layout after its ECO: 44.1 ps) | 2026-12-27-top-fourth-layout |
 | `clk_core` skew and insertion through the hierarchy (`make clock-tree`, routed top) | 100 ps, 600 ps | fourth layout after the ECO of commit 0fdb660: skew 99.8 ps SS, 74.7 TT, 66.1 FF; insertion 541.5 ps SS; passes (after the ECO of c039ac6: 99.1 ps; third layout after its ECO: 110.8 ps) | 2026-12-27-top-eco-rounds |
-| flat timing, both levels (`make flat-timing` checks, from the `make clock-tree` sessions, routed top, boundary nets joined) | slack 0 at SS and FF, both modes | fourth layout after the ECO of commit 0fdb660: setup -15.6 ps at SS (19 endpoints, all the reset paths from the top into `u_link7`), hold +4.4 ps at FF (after the ECO of c039ac6: -31.9 ps on 58, +4.4 ps); every loaded net has parasitics | 2026-12-27-top-eco-rounds |
+| flat timing, both levels (`make flat-timing` checks, from the `make clock-tree` sessions, routed top, boundary nets joined) | slack 0 at SS and FF, both modes | fourth layout after the ECO of commit 0fdb660: setup -15.6 ps at SS (19 endpoints, 18 in `u_link7`, the worst from the top's reset register into its reset tree), hold +4.4 ps at FF (after the ECO of c039ac6: -31.9 ps on 58, +4.4 ps); every loaded net has parasitics | 2026-12-27-top-eco-rounds |
 | SLVT share | at most 35% of cells | 8.04% of the block's cells | `make cells-and-area` on 2026-12-26-top-routed |
 | manufacturability, clock layers, partition | 0 | 0 (1,041 before the clock-layer ECO) | 2026-12-26-link-clock-layers, `make manufacturability` in 2026-12-26-top-routed |
 | manufacturability, padding | 0 | 0 in the partition and in the routed top | 2026-12-26-top-balanced-tree |
@@ -114,7 +114,8 @@ run --early` on the placed partition and on the top's netlist. From a clean
 clone with an empty `HOME` it took 15 minutes 35 seconds on 15 cores at
 commit 975e28e, and passed; at commit 1f96196 it passed in 17 minutes 2
 seconds on 15 cores (28 minutes 13 seconds on 3 cores at commit 1b7690c,
-with the top's ECO running beside it).
+with the top's ECO running beside it); at commit f624d90 it passed in 12
+minutes 55 seconds on 15 cores.
 
 `make signoff` builds both levels to GDS and their hand-off views (`make
 views`: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC), runs
@@ -176,11 +177,13 @@ Closed:
 Open:
 
 - Flat timing over both levels on the signed-off top: setup -15.6 ps at
-  SS on 19 endpoints. The worst path runs from the top's reset register
-  `g_link[7].g_mid.u_enq_mid.rst_n` into the reset tree of partition
-  `u_link7`, whose pin a BUFx2 at the top drives at 223.5 ps of slew; the
-  partition's timing view, which the ECO and sign-off read, does not charge
-  that slew. Hold passes (+4.4 ps at FF). A slew limit at the partitions'
+  SS on 19 endpoints, 18 of them in partition `u_link7` (its enqueue and
+  dequeue counters and one clock gate), the 19th the enable of the top's
+  clock gate `_54689__clone1` (-0.9 ps). The worst path runs from the
+  top's reset register `g_link[7].g_mid.u_enq_mid.rst_n` into the reset
+  tree of `u_link7`, whose pin a BUFx2 at the top drives at 223.5 ps of
+  slew; the partition's timing view, which the ECO and sign-off read, does
+  not charge that slew. Hold passes (+4.4 ps at FF). A slew limit at the partitions'
   pins in the top's ECO would let its repairs size such drivers.
 - Port budgets are referenced to the mean clock arrival of the level's
   registers (the sign-off's `at_mean_arrival`). Flat, with the partitions'
