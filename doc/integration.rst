@@ -102,7 +102,15 @@ Port budgets
 
 The budget of an interface is the delay outside the block, counted from the
 mean clock arrival at the block's registers, and applies to every signal of
-the interface in both directions.
+the interface in both directions. On the signed-off top that mean, from the
+clock port, reads 476.1 ps at SS, 362.4 ps at TT and 298.0 ps at FF for
+``clk_core``, and 131.8, 96.3 and 76.6 ps for ``hclk``, and the skew
+among the registers at the ports is 35.7 ps (run
+2026-12-27-top-eco-rounds). These are the sign-off's figures for the top
+with its partitions seen through their timing views. The project's flat
+check, which counts the partitions' registers too, read the ``clk_core``
+mean at SS as 531.6 ps on an earlier ECO of the same layout (run
+2026-12-27-top-eco-detours).
 
 =============== =========== ======== =============== ========================
 interface       clock       budget   edge            register inside
@@ -173,14 +181,13 @@ The static IR-drop limit of 3% per rail is shared as 1.0% inside each
 partition and 2.0% in the top grid, from the bumps down to the partitions'
 M6 pins. The chip grid must deliver the supply to the block's M9 pins with
 its own drop outside this 3%. The signed-off partition draws 59.2 mW at TT
-in its own sign-off run, most of it in its RAMs, and drops 0.97% on VDD and
-1.00% on VSS (run 2026-12-25-link-clock-rules). The floorplan IR analysis of
-the top grid, with 58.9 mW in each partition and bumps at 35 um, gives 1.27%
-on VDD and 1.23% on VSS (run 2026-12-25-top-ir-partition). The sign-off IR
-check of the routed top, fed at the bumps with every partition at its
-59.2 mW (488.5 mW for the block), gives 1.58% on VDD and 1.49% on VSS (run
-2026-12-25-top-routed). The top is not yet signed off, so the figure will be
-read again on its final layout.
+in its own sign-off run, most of it in its RAMs, and drops 0.974% on VDD and
+0.996% on VSS (run 2026-12-26-link-clock-layers). The floorplan IR analysis
+of the top grid, with 58.9 mW in each partition and bumps at 35 um, gives
+1.27% on VDD and 1.23% on VSS (run 2026-12-25-top-ir-partition). The
+sign-off IR check of the signed-off top, fed at the bumps with every
+partition at its own run's 59.2 mW (487.9 mW for the block), gives 1.58%
+(11.0 mV) on the worse rail (run 2026-12-27-top-eco-rounds).
 
 Pin orders
 ----------

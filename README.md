@@ -185,12 +185,14 @@ Open:
   slew; the partition's timing view, which the ECO and sign-off read, does
   not charge that slew. Hold passes (+4.4 ps at FF). A slew limit at the partitions'
   pins in the top's ECO would let its repairs size such drivers.
-- Port budgets are referenced to the mean clock arrival of the level's
-  registers (the sign-off's `at_mean_arrival`). Flat, with the partitions'
-  registers in it, that mean was 531.6 ps where the top alone reads about
-  502 ps, so input paths read about 30 ps tighter in the flat check than
-  at the top (after the ECO of c039ac6 the input `gnt4_ready` read -31.9
-  ps flat against -0.1 ps at the top).
+- Port budgets are counted from the mean clock arrival at the level's
+  registers (the sign-off's `at_mean_arrival`). The top's sign-off, with
+  the partitions seen through their timing views, reads that mean at
+  476.1 ps at SS on the signed-off layout; the flat check, which counts the
+  partitions' registers too, read 531.6 ps on the layout after the ECO of
+  c039ac6 (run 2026-12-27-top-eco-detours), where the input `gnt4_ready`
+  was its worst path at -31.9 ps against a worst of -13.8 ps at sign-off.
+  The two checks judge port paths against different references.
 - The ECO's second round leaves the clock, the detours, buffer removal
   and gate cloning to the first: its clock-slew step resized routed leaf
   drivers whose nets the resizer then timed on estimates, the removal
