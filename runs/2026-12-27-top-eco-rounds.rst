@@ -168,6 +168,12 @@ Own checks (``make clock-tree manufacturability flat-timing``, CPUs 12 to
   the 19th at the enable of the top's clock gate ``_54689__clone1`` (-0.9
   ps).
 
+Then ``make scan-shift cells-and-area four-state`` on the same databases
+(CPUs 0 to 14, after the sign-off run): all three pass. Every chain shifts
+through, 36 at the top (32 of them through the partitions) and 4 in the
+partition; SLVT cells are 7.75% of the block's (19,228 of 248,054); no
+control output is unknown after either reset, at either level.
+
 Trunk shapes over the clock-layer rule, read on the layout of the ECO of
 c039ac6 (117 then): 115 of them lie within 0.04 to 1.3 um of a pin of
 their net, just beyond the window of one row height that the rule

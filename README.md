@@ -74,13 +74,13 @@ checkout. The figures below come from the runs named beside them
 | `clk_core` skew at the port registers (signoff clocks) | 55.6 ps | fourth layout after the ECO: 37.0 ps at SS (third layout after its ECO: 44.1 ps) | 2026-12-27-top-fourth-layout |
 | `clk_core` skew and insertion through the hierarchy (`make clock-tree`, routed top) | 100 ps, 600 ps | fourth layout after the ECO of commit 0fdb660: skew 99.8 ps SS, 74.7 TT, 66.1 FF; insertion 541.5 ps SS; passes (after the ECO of c039ac6: 99.1 ps; third layout after its ECO: 110.8 ps) | 2026-12-27-top-eco-rounds |
 | flat timing, both levels (`make flat-timing` checks, from the `make clock-tree` sessions, routed top, boundary nets joined) | slack 0 at SS and FF, both modes | fourth layout after the ECO of commit 0fdb660: setup -15.6 ps at SS (19 endpoints, 18 in `u_link7`, the worst from the top's reset register into its reset tree), hold +4.4 ps at FF (after the ECO of c039ac6: -31.9 ps on 58, +4.4 ps); every loaded net has parasitics | 2026-12-27-top-eco-rounds |
-| SLVT share | at most 35% of cells | 8.04% of the block's cells | `make cells-and-area` on 2026-12-26-top-routed |
+| SLVT share | at most 35% of cells | 7.75% of the block's cells (19,228 of 248,054) on the signed-off layouts (8.04% on the second routed top) | `make cells-and-area` on 2026-12-27-top-eco-rounds |
 | manufacturability, clock layers, partition | 0 | 0 (1,041 before the clock-layer ECO) | 2026-12-26-link-clock-layers, `make manufacturability` in 2026-12-26-top-routed |
 | manufacturability, padding | 0 | 0 in the partition and in the routed top | 2026-12-26-top-balanced-tree |
 | manufacturability, reserved M7 tracks | 0 | 0 in the partition (no M7) and in the routed top (367,251 M7, V6 and V7 shapes) | 2026-12-26-top-balanced-tree |
 | manufacturability, clock layers, top | 0 | 177 on the fourth layout after the ECO of commit 0fdb660: 112 trunk, 65 leaf shapes (301 after the ECO of 08afa8a; 500 after the ECO of c039ac6, which routed the leaf nets as signal nets; 1,829 on the third layout after its ECO) | 2026-12-27-top-eco-rounds |
-| four-state reset (`make four-state`) | no unknown control output | 0 at both levels, with the RTL of commit d28399d (Icarus could not compile the release counts before it) | 2026-12-26-top-routed |
-| scan shift through every chain (`make scan-shift`) | every chain | every chain of both levels shifts through | 2026-12-26-top-routed |
+| four-state reset (`make four-state`) | no unknown control output | 0 at both levels, with the RTL of commit d28399d (Icarus could not compile the release counts before it) | 2026-12-27-top-eco-rounds |
+| scan shift through every chain (`make scan-shift`) | every chain | every chain of both levels shifts through on the signed-off layouts: 36 at the top (32 through the partitions), 4 in the partition | 2026-12-27-top-eco-rounds |
 | channels between partitions | at most 12 um | 10.2 um (floorplan from the partition's abstract) | 2026-12-25-top-ir-partition |
 | top setup after placement repair | slack 0 | -19.35 ps (TNS -237 ps) | 2026-12-25-top-release-box |
 | top ports to their registers (`make port-distance`) | limits from the port budgets | every interface within; grant ready inputs 294 um of 450 | 2026-12-25-top-release-box |
@@ -169,7 +169,8 @@ Closed:
   (`make link-views`).
 - The top `eqm_top`: SIGNOFF PASS with the run recorded (run
   2026-12-27-top-eco-rounds, commit 0fdb660), on the fourth layout after
-  the two-round ECO. Its own `make clock-tree` passes on that layout.
+  the two-round ECO. Its own `make clock-tree`, `make scan-shift`, `make
+  cells-and-area` and `make four-state` pass on the final layouts.
 - The project's own checks (`scripts/`), each seen to fail on its bad case.
 - Pin orders of both levels (`doc/pins`), written from the partition's
   signed-off database and the top's floorplan.
