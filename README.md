@@ -34,9 +34,10 @@ the routed parasitics, takes logic off detours, buffers long routed
 wires and repairs on placement estimates for the nets it changes; the
 second round runs the same repairs on the first round's routed result,
 extracted again, with the clock left alone, and moves port buffers that
-the placer left far from their ports. The first round alone left setup
--13.8 ps on 18 endpoints and 29 slew pins (run
-2026-12-27-top-eco-detours).
+the placer left far from their ports. The ECO in one round (commit
+c039ac6, run 2026-12-27-top-eco-detours) had left setup -13.8 ps on 18
+endpoints and 29 slew pins. The top's hand-off views (LEF, Liberty,
+SPEF and SDC of the whole block) are not yet built.
 
 Two of the project's own checks on the final layouts are still open, so
 the block is not released (see the open list below): flat timing over
