@@ -161,7 +161,9 @@ Own checks (``make clock-tree manufacturability flat-timing``, CPUs 12 to
   of partition ``u_link7``: a BUFx2 at the top drives the partition's
   reset pin at 223.5 ps of slew, and the partition's own input buffer then
   takes 141.6 ps; the partition's timing view, which the top's ECO and
-  sign-off read, does not charge that slew. The check names only its
+  sign-off read, does not charge that slew: its setup constraint on
+  ``rst_n`` is one scalar per edge (343.8 ps rise, 356.8 ps fall at SS),
+  with no index on the pin's transition. The check names only its
   worst path; the same flat session run again with a list of every
   failing endpoint put 18 of the 19 in ``u_link7`` (its enqueue and
   dequeue counters, -15.6 to -0.05 ps, and one clock gate, -2.4 ps) and
