@@ -144,6 +144,14 @@ export TOP_ECO_WIRE_BUFFER = BUFx6f_ASAP7_75t_L
 # Buffers of port nets with a pin over this slew (ps, slow, routed) move
 # beside their ports; 0 leaves them (the first round).
 export TOP_ECO_PORT_SLEW = 0
+# Buffers that drive a partition input pin over this slew (ps, slow, routed)
+# with under TOP_ECO_PIN_SLACK ps of setup slack take the long-wire buffer's
+# size; 0 leaves them. The partitions' views do not charge an input's slew:
+# their input buffer took 141.6 ps at 278.8 ps of slew (run
+# 2026-12-27-top-eco-rounds), about half the slew, which the slack limit
+# covers for slews up to 300 ps.
+export TOP_ECO_PIN_SLEW = 150
+export TOP_ECO_PIN_SLACK = 150
 # Leaf clock nets that the ECO routes again get blockages on M5 to M7 over
 # their pins' box grown by this many um (negative: no blockages). Off: on
 # the third layout at 2 um, 83 leaf nets took 90,169 blockage pieces round

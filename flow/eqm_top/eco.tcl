@@ -1073,6 +1073,61 @@ proc top_eco_port_buffers {slew_target cell} {
 if {$::env(TOP_ECO_PORT_SLEW) > 0} {
   top_eco_port_buffers $::env(TOP_ECO_PORT_SLEW) $::env(TOP_ECO_WIRE_BUFFER)
 }
+# Partition input pins with a slow slew and little slack
+# The partition's timing views give each input a setup constraint without
+# an index on the pin's transition, so the top's timing does not charge a
+# slow slew at a partition pin to the partition's first cells. On the
+# fourth layout a BUFx2 at the top drove u_link7/rst_n over 33.5 fF of
+# routed wire at 278.8 ps of slew (slow, routed): the top read +59.9 ps at
+# the pin, and the flat timing of both levels read -15.6 ps at the
+# partition's reset registers, where its input buffer took 141.6 ps (run
+# 2026-12-27-top-eco-rounds). The same buffer at BUFx6f read 179.4 ps and
+# +108.4 ps at the pin in a probe on the routed parasitics. Each buffer that
+# drives a partition input pin over slew ps (slow, routed) with less than
+# slack ps of setup slack takes the long-wire buffer's size when it is
+# smaller; any other driver is reported and left. A resize keeps the net's
+# routed parasitics.
+proc top_eco_pin_drivers {slew_target slack_limit cell} {
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} {
+    utl::error FLW 975 "top ECO: no cell $cell for the partition pin drivers"
+  }
+  set target_area [expr {[$master getWidth] * [$master getHeight]}]
+  set resized 0
+  set left 0
+  set seen [dict create]
+  foreach partition [get_cells -filter "ref_name == eqm_link" *] {
+    foreach pin [get_pins -of_objects $partition -filter "direction == input"] {
+      set slew [get_property $pin slew_max]
+      set slack [get_property $pin slack_max]
+      if {$slew eq "" || $slew <= $slew_target || $slack eq "INF" || $slack >= $slack_limit} continue
+      set name [get_full_name $pin]
+      set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      if {[llength $drivers] != 1} {
+        puts [format "top ECO: partition pin %s (%.1f ps, slack %.1f ps) has no cell driver; left" $name $slew $slack]
+        incr left
+        continue
+      }
+      set driver [top_eco_db_inst [get_full_name [get_cells -of_objects $drivers]]]
+      if {[dict exists $seen [$driver getName]]} continue
+      dict set seen [$driver getName] 1
+      set from [[$driver getMaster] getName]
+      set area [expr {[[$driver getMaster] getWidth] * [[$driver getMaster] getHeight]}]
+      if {![string match BUF* $from] || $area >= $target_area} {
+        puts [format "top ECO: partition pin %s (%.1f ps, slack %.1f ps) driven by %s (%s); left" $name $slew $slack [$driver getName] $from]
+        incr left
+        continue
+      }
+      $driver swapMaster $master
+      puts [format "top ECO: partition pin %s (%.1f ps, slack %.1f ps): driver %s from %s to %s" $name $slew $slack [$driver getName] $from $cell]
+      incr resized
+    }
+  }
+  puts "top ECO: partition pin drivers, $resized resized, $left left"
+}
+if {$::env(TOP_ECO_PIN_SLEW) > 0} {
+  top_eco_pin_drivers $::env(TOP_ECO_PIN_SLEW) $::env(TOP_ECO_PIN_SLACK) $::env(TOP_ECO_WIRE_BUFFER)
+}
 top_eco_summary "before the repairs"
 
 # Repair capacitance and slew, then setup and hold

@@ -47,7 +47,8 @@ TOP_ROUTE_INPUTS = $(TOP_STAMPS)/global_route.hash
 TOP_ECO_INPUTS = $(TOP_STAMPS)/route.hash $(addprefix $(TOP_COMMON)/,route_extract.tcl padding.tcl) \
   $(addprefix $(TOP_SCRIPTS)/,eco.tcl trunk.tcl clock_layers.tcl)
 TOP_ECO2_INPUTS = $(TOP_STAMPS)/eco.hash $(TOP_SCRIPTS)/eco_extract.tcl
-TOP_FINAL_INPUTS = $(TOP_STAMPS)/eco2.hash $(TOP_LINK_GDS) $(TOP_SCRIPTS)/final_rc.tcl
+TOP_CLOCK_ECO_INPUTS = $(TOP_STAMPS)/eco2.hash $(addprefix $(TOP_SCRIPTS)/,clock_layer_eco.tcl clock_preroute.tcl)
+TOP_FINAL_INPUTS = $(TOP_STAMPS)/clock_eco.hash $(TOP_LINK_GDS) $(TOP_SCRIPTS)/final_rc.tcl
 TOP_IR_INPUTS = $(TOP_STAMPS)/floorplan.hash $(TOP_SCRIPTS)/ir.tcl $(TOP_SCRIPTS)/bumps.tcl
 
 # Each stage hashes its own section of the config, so that a setting of a
@@ -92,7 +93,10 @@ $(TOP_STAMPS)/eco.hash: $(TOP_STAMPS)/route.hash top-hash-force
 $(TOP_STAMPS)/eco2.hash: $(TOP_STAMPS)/eco.hash top-hash-force
 	$(call top_hash,$@,$(TOP_ECO2_INPUTS),ECO second round)
 
-$(TOP_STAMPS)/final.hash: $(TOP_STAMPS)/eco2.hash top-hash-force
+$(TOP_STAMPS)/clock_eco.hash: $(TOP_STAMPS)/eco2.hash top-hash-force
+	$(call top_hash,$@,$(TOP_CLOCK_ECO_INPUTS),,ring $(TOP_CLOCK_ECO_RING) rounds $(TOP_CLOCK_ECO_ROUNDS))
+
+$(TOP_STAMPS)/final.hash: $(TOP_STAMPS)/clock_eco.hash top-hash-force
 	$(call top_hash,$@,$(TOP_FINAL_INPUTS),Finishing)
 
 $(TOP_STAMPS)/ir.hash: $(TOP_STAMPS)/floorplan.hash top-hash-force
@@ -174,29 +178,57 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.hash $(TOP_RESULTS)/5_1_grt.odb
 	@echo "top: detailed route done"
 
 # The ECO takes the place of the flow's fill step, which only copies the
-# routed database on this platform, and writes 6_1_fill.odb. It runs in two
-# rounds, each a stage of its own: the first on the detailed route, which
-# it writes as 5_5_eco.odb, and the second on that result, extracted again
-# (see eco.tcl). Its reroute runs at a fixed thread count of its own, as
-# the detailed route does: on the fourth layout the first round took 52
-# minutes at 12 threads with its extraction, 31.5 GB (run
+# routed database on this platform. It runs in two rounds, each a stage of
+# its own: the first on the detailed route, which it writes as 5_5_eco.odb,
+# and the second on that result, extracted again (see eco.tcl), which it
+# writes as 5_7_eco.odb. Its reroute runs at a fixed thread count of its
+# own, as the detailed route does: on the fourth layout the first round took
+# 52 minutes at 12 threads with its extraction, 31.5 GB (run
 # 2026-12-27-top-eco-detours).
 TOP_ECO_THREADS ?= 12
 $(TOP_RESULTS)/5_5_eco.odb: $(TOP_STAMPS)/eco.hash $(TOP_RESULTS)/5_route.odb
 	@echo "top: ECO round 1, repair and clean-up on the routed database at $(TOP_ECO_THREADS) threads"
-	@rm -f $(TOP_RESULTS)/5_4_* $(TOP_RESULTS)/5_5_* $(TOP_RESULTS)/5_6_* $(TOP_RESULTS)/6_*
+	@rm -f $(TOP_RESULTS)/5_4_* $(TOP_RESULTS)/5_5_* $(TOP_RESULTS)/5_6_* $(TOP_RESULTS)/5_7_* $(TOP_RESULTS)/6_*
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_COMMON)/route_extract.tcl RUN_LOG_NAME_STEM=5_4_extract
 	$(TOP_ORFS) NUM_CORES=$(TOP_ECO_THREADS) run RUN_SCRIPT=$(TOP_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco TOP_ECO_ROUND=1
 	mv $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/5_5_eco.sdc
 	mv $(TOP_RESULTS)/6_1_fill.odb $@
 	@echo "top: ECO round 1 done"
 
-$(TOP_RESULTS)/6_1_fill.odb: $(TOP_STAMPS)/eco2.hash $(TOP_RESULTS)/5_5_eco.odb
+$(TOP_RESULTS)/5_7_eco.odb: $(TOP_STAMPS)/eco2.hash $(TOP_RESULTS)/5_5_eco.odb
 	@echo "top: ECO round 2 on the first round's routed result at $(TOP_ECO_THREADS) threads"
-	@rm -f $(TOP_RESULTS)/5_6_* $(TOP_RESULTS)/6_*
+	@rm -f $(TOP_RESULTS)/5_6_* $(TOP_RESULTS)/5_7_* $(TOP_RESULTS)/6_*
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_SCRIPTS)/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_extract
 	$(TOP_ORFS) NUM_CORES=$(TOP_ECO_THREADS) run RUN_SCRIPT=$(TOP_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_6_eco TOP_ECO_ROUND=2
-	@echo "top: ECO done"
+	mv $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/5_7_eco.sdc
+	mv $(TOP_RESULTS)/6_1_fill.odb $@
+	@echo "top: ECO round 2 done"
+
+# The clock layer ECO routes again the clock nets that break the
+# clock-layer rule after the ECO, each pass in a session of its own on a
+# copy of the second round's result (see clock_layer_eco.tcl): the leaf
+# pass, then trunk rounds until one finds nothing to route. A trunk pin's
+# window sits in a ring of TOP_CLOCK_ECO_RING um blocked on M2 to M4. A
+# failed pass removes 6_1_fill.odb, so that make never takes a half-done
+# database as up to date.
+TOP_CLOCK_ECO_RING = 3
+TOP_CLOCK_ECO_ROUNDS = 0 1 2 3 4 5
+TOP_CLOCK_ECO = $(TOP_ORFS) NUM_CORES=$(TOP_ECO_THREADS) run RUN_SCRIPT=$(TOP_SCRIPTS)/clock_layer_eco.tcl \
+  TOP_CLOCK_ECO_RING=$(TOP_CLOCK_ECO_RING)
+$(TOP_RESULTS)/6_1_fill.odb: $(TOP_STAMPS)/clock_eco.hash $(TOP_RESULTS)/5_7_eco.odb
+	@echo "top: clock layer ECO at $(TOP_ECO_THREADS) threads, leaf pass"
+	@rm -f $(TOP_RESULTS)/6_* $(TOP_LOGS)/5_8_clock_*
+	cp $(TOP_RESULTS)/5_7_eco.sdc $(TOP_RESULTS)/6_1_fill.sdc
+	cp $(TOP_RESULTS)/5_7_eco.odb $@
+	$(TOP_CLOCK_ECO) RUN_LOG_NAME_STEM=5_8_clock_leaf TOP_CLOCK_ECO_PASS=leaf || { rm -f $@; exit 1; }
+	@for round in $(TOP_CLOCK_ECO_ROUNDS); do \
+	  echo "top: clock layer ECO, trunk round $$round"; \
+	  $(TOP_CLOCK_ECO) RUN_LOG_NAME_STEM=5_8_clock_trunk_$$round TOP_CLOCK_ECO_PASS=trunk \
+	    TOP_CLOCK_ECO_ROUND=$$round || { rm -f $@; exit 1; }; \
+	  if grep -q "^Clock layer ECO: .* nets to route again, 0 in this pass" $(TOP_LOGS)/5_8_clock_trunk_$$round.log; then break; fi; \
+	done
+	@grep -h "^Clock layer ECO: .*\(break the\|took\|left\)" $(TOP_LOGS)/5_8_clock_*.log
+	@echo "top: clock layer ECO done"
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_STAMPS)/final.hash $(TOP_RESULTS)/6_1_fill.odb
 	@echo "top: final report and GDS with $(if $(TOP_LINK_GDS),the partition's GDS,an empty eqm_link)"
@@ -213,7 +245,7 @@ $(TOP_FLOORPLAN)/ir.rpt: $(TOP_STAMPS)/ir.hash $(TOP_RESULTS)/2_floorplan.odb
 	$(TOP_OPENROAD) $(TOP_SCRIPTS)/ir.tcl > $(TOP_FLOORPLAN)/ir.log 2>&1 || { tail -20 $(TOP_FLOORPLAN)/ir.log; exit 1; }
 	@grep -h "^ir:\|^bumps:\|^Net\|Worstcase IR\|Percentage" $(TOP_FLOORPLAN)/ir.log | tee $@
 
-.PHONY: top-standin top-synth top-floorplan top-place top-cts top-grt top-route top-eco1 top-eco top-final top-gds top-ir top-views top-image top-image-route
+.PHONY: top-standin top-synth top-floorplan top-place top-cts top-grt top-route top-eco1 top-eco2 top-eco top-final top-gds top-ir top-views top-image top-image-route
 top-standin: $(TOP_WORK)/standin/eqm_link.lef
 top-synth: $(TOP_RESULTS)/1_synth.v
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
@@ -222,6 +254,7 @@ top-cts: $(TOP_RESULTS)/4_cts.odb
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
 top-route: $(TOP_RESULTS)/5_route.odb
 top-eco1: $(TOP_RESULTS)/5_5_eco.odb
+top-eco2: $(TOP_RESULTS)/5_7_eco.odb
 top-eco: $(TOP_RESULTS)/6_1_fill.odb
 top-final: $(TOP_RESULTS)/6_final.odb
 top-gds: $(TOP_RESULTS)/6_final.gds
