@@ -259,7 +259,7 @@ top-eco: $(TOP_RESULTS)/6_1_fill.odb
 top-final: $(TOP_RESULTS)/6_final.odb
 top-gds: $(TOP_RESULTS)/6_final.gds
 top-ir: $(TOP_FLOORPLAN)/ir.rpt
-top-views: $(TOP_RESULTS)/6_final.gds
+top-views: top-views-build
 
 # floorplan picture for the run records
 top-image: $(TOP_RESULTS)/2_floorplan.odb
@@ -297,3 +297,5 @@ TOP_ROUTE_DRC ?= $(TOP_WORK)/reports/asap7/eqm_top/base/5_route_drc.rpt
 top-route-summary:
 	python3 $(TOP_SCRIPTS)/route_summary.py --sizes $(TOP_RESULTS)/floorplan_sizes.tcl \
 	  --guides $(TOP_RESULTS)/route.guide $(if $(wildcard $(TOP_ROUTE_DRC)),--drc $(TOP_ROUTE_DRC))
+
+include $(FLOW_ROOT)/flow/eqm_top/views.mk
