@@ -35,14 +35,14 @@ set command ""
 foreach line [split [read $stream] "\n"] {
   append command $line "\n"
   if {[info complete $command]} {
-    if {[regexp {^proc (top_drop_repeated_access|top_pin_boxes|top_rule_breaks|top_subtract) } $command]} {
+    if {[regexp {^proc (top_drop_repeated_access|top_pin_boxes|top_rule_breaks|top_subtract|top_set_wire_type) } $command]} {
       eval $command
     }
     set command ""
   }
 }
 close $stream
-foreach name {top_drop_repeated_access top_pin_boxes top_rule_breaks top_subtract} {
+foreach name {top_drop_repeated_access top_pin_boxes top_rule_breaks top_subtract top_set_wire_type} {
   if {[info procs $name] eq ""} {
     utl::error FLW 980 "the clock pre-route script no longer defines $name"
   }
@@ -213,11 +213,24 @@ foreach net $pass_nets {
   odb::dbWire_destroy [$net getWire]
 }
 
-# Route the pass's nets, every other net kept as it is
+# Fix every other net's wires
+# The router reports a marker between a blockage and a routed wire, but not
+# between a blockage and a fixed one: in the first trial of the leaf pass,
+# with the other nets left routed, the first step found 9,762 markers.
+set frozen {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [lsearch -exact $pass_nets $net] >= 0} continue
+  if {[top_set_wire_type $net FIXED]} {
+    lappend frozen $net
+  }
+}
+puts "Clock layer ECO: wires of [llength $frozen] nets set to FIXED"
+
+# Route the pass's nets, every other net fixed
 # The first step routes the nets without wires in tiles of 28 gcells, and
 # each repair step routes them again in the tiles of 14 gcells that hold a
-# marker; neither touches a net that kept its wires. A repair step can stop
-# on DRT-1231, as in the top's ECO, and the next one goes on.
+# marker. A repair step can stop on DRT-1231, as in the top's ECO, and the
+# next one goes on.
 set signal_range "$::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)"
 set_routing_layers -signal $signal_range -clock $signal_range
 detailed_route -single_step_dr -output_drc $report -verbose 1
@@ -238,6 +251,9 @@ set markers [drt::detailed_route_num_drvs]
 drt::step_end
 foreach obstruction $obstructions {
   odb::dbObstruction_destroy $obstruction
+}
+foreach net $frozen {
+  top_set_wire_type $net ROUTED
 }
 
 # Keep the result only without markers and without more breaking shapes
