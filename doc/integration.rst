@@ -103,14 +103,13 @@ Port budgets
 The budget of an interface is the delay outside the block, counted from the
 mean clock arrival at the block's registers, and applies to every signal of
 the interface in both directions. On the signed-off top that mean, from the
-clock port, reads 476.1 ps at SS, 362.4 ps at TT and 298.0 ps at FF for
+clock port, reads 476.2 ps at SS, 362.5 ps at TT and 298.0 ps at FF for
 ``clk_core``, and 131.8, 96.3 and 76.6 ps for ``hclk``, and the skew
-among the registers at the ports is 35.7 ps (run
-2026-12-27-top-eco-rounds). These are the sign-off's figures for the top
+among the registers at the ports is 35.6 ps (run
+2026-12-27-top-clock-layers). These are the sign-off's figures for the top
 with its partitions seen through their timing views. The project's flat
-check, which counts the partitions' registers too, read the ``clk_core``
-mean at SS as 531.6 ps on an earlier ECO of the same layout (run
-2026-12-27-top-eco-detours).
+check, which counts the partitions' registers too, reads the ``clk_core``
+mean at SS as 531.4 ps (run 2026-12-27-top-clock-layers).
 
 =============== =========== ======== =============== ========================
 interface       clock       budget   edge            register inside
@@ -187,7 +186,7 @@ of the top grid, with 58.9 mW in each partition and bumps at 35 um, gives
 1.27% on VDD and 1.23% on VSS (run 2026-12-25-top-ir-partition). The
 sign-off IR check of the signed-off top, fed at the bumps with every
 partition at its own run's 59.2 mW (487.9 mW for the block), gives 1.58%
-(11.0 mV) on the worse rail (run 2026-12-27-top-eco-rounds).
+(11.0 mV) on the worse rail (run 2026-12-27-top-clock-layers).
 
 Pin orders
 ----------
@@ -203,24 +202,36 @@ database and from the top's floorplan, where the top's pins are fixed.
 Hand-off views
 --------------
 
-The Makefile builds the views of both levels from their routed databases.
-None of them is kept in the repository.
+``make views`` builds the views of both levels from their routed
+databases, the partition's in ``build/eqm_link/views`` (``make
+link-views``) and the top's in ``build/eqm_top/views`` (``make
+top-views``). None of them is kept in the repository.
 
-=============== =================================================================
-view            contents
-=============== =================================================================
-GDS             layout of ``eqm_top`` with the eight partitions merged in
-LEF             abstract of ``eqm_top``: outline, signal pins on M4 (west edge)
-                and M5 (north and south edges), power pins on M9
-Liberty         timing model of ``eqm_top`` for each corner (slow, fast, typical),
-                written from the extracted layout; each partition's model
-                likewise
-netlist         Verilog netlist of ``eqm_top`` with the partitions as instances,
-                and each partition's netlist
-SPEF            extracted parasitics of each level for each corner
-SDC             constraints of each mode (``func``, ``shift``) with the port
-                budgets above
-=============== =================================================================
+====================================== ==========================================================
+file                                   contents
+====================================== ==========================================================
+``eqm_top.gds``                        layout of ``eqm_top`` with the eight partitions merged in
+``eqm_top.lef``                        abstract: outline, signal pins on M4 (west edge) and M5
+                                       (north and south edges), VDD and VSS pins on the M9
+                                       straps, every used layer blocked; the M7 blockage leaves
+                                       each reserved track open, with the M7 spacing on each side
+``eqm_top_SS.lib``, ``_TT``, ``_FF``   timing model of the functional mode for each corner
+``eqm_top.v``                          netlist with the partitions as instances of ``eqm_link``
+``eqm_top.spef``                       extracted parasitics of the top level
+``eqm_top_func.sdc``, ``_shift.sdc``   constraints of each mode with the port budgets above
+``eqm_link.*``                         the partition's GDS, abstract, netlist, functional
+                                       constraints, and a model and SPEF for each corner
+====================================== ==========================================================
+
+Each timing model is written in a session that loads only its own
+corner's libraries and the partition's model of that corner, because a
+session with several corners loaded gives the fast model the slow delays.
+The models leave out the input driving cell, which would otherwise add its
+delay (15.0 ps at SS) to every arc from an input, so you should time the
+block with your own drivers. The partitions' models carry no index on an
+input's transition, so the top keeps the slew at the partitions' pins low
+where their slack is small (see the top's ECO). ASAP7 has one set of
+extraction rules, so one SPEF serves every corner.
 
 The partition's views are built first, because the top is placed and timed
 with them. Timing figures from the typical-only views of the fakeram and

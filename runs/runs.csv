@@ -67,3 +67,6 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,no
 2026-12-27-top-eco-rounds,2026-12-27,17fcce2,eqm_top,sign-off --record stopped in its DRC (fourth layout),-0.0028,-0.0028,,,,,,slack (1 endpoint) and electrical (5 scan-port slew pins) open; every other finished check passed; run stopped with the own checks
 2026-12-27-top-eco-rounds,2026-12-27,0fdb660,eqm_top,ECO round 2 with port buffers and 10 ps setup margin (fourth layout),,,0.0057,,0,,,8 port buffers moved; 51 cells changed; 343 nets routed again; 18 min
 2026-12-27-top-eco-rounds,2026-12-27,0fdb660,eqm_top,sign-off --record (fourth layout),0.0017,0,0.0057,,0,,,SIGNOFF PASS 29 checks; IR 1.58%; clock pin slew 53.9 ps; port skew 35.7 ps; clock-tree 99.8 ps SS; flat setup -15.6 ps (reset into u_link7); clock-layer rule 177
+2026-12-27-top-clock-layers,2026-12-27,228bcdc,eqm_top,ECO rounds 1 and 2 (fourth layout),,,0.0053,,0,,,partition pin driver place11715 to BUFx6f; round 1 3792 nets routed again in 20 min; round 2 339 nets in 24 min (three DRT-1231 stops); 30.8 GB
+2026-12-27-top-clock-layers,2026-12-27,228bcdc,eqm_top,clock-layer ECO (fourth layout),,,,,0,,,leaf pass 12 nets; trunk rounds 45 (54 markers; not kept) 37 10 (10 markers; not kept) 11 1; rule 176 to 35 shapes; 70 min; 25.2 GB
+2026-12-27-top-clock-layers,2026-12-27,228bcdc,eqm_top,sign-off --record (fourth layout),0.0020,0,0.0047,,0,,,SIGNOFF PASS 29 checks; IR 1.58%; clock pin slew 53.9 ps; port skew 35.6 ps; clock-tree 100.1 ps SS (fails by 0.1); flat setup -0.5 ps (port path crd7_valid); clock-layer rule 35

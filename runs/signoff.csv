@@ -20,16 +20,16 @@ eqm_top,bench_credit_latency_cycles,12
 eqm_top,bench_dequeue_rate_pct,100
 eqm_top,bench_enqueue_latency_cycles,10
 eqm_top,bench_enqueue_rate_pct,100
-eqm_top,cell_area_um2,7380.22
+eqm_top,cell_area_um2,7380.21
 eqm_top,core_area_um2,190537
 eqm_top,die_area_um2,192582
 eqm_top,excepted_endpoints,316
 eqm_top,exceptions,10
-eqm_top,hold_slack_ns,0.005742
+eqm_top,hold_slack_ns,0.004681
 eqm_top,max_delays_ns,3.611
 eqm_top,period_ns,1.111
-eqm_top,power_mw,487.883
-eqm_top,setup_slack_ns,0.001736
+eqm_top,power_mw,487.885
+eqm_top,setup_slack_ns,0.001956
 eqm_top,synth_cells,33065
 eqm_top,timed_endpoints,34736
-eqm_top,wire_length_um,944949
+eqm_top,wire_length_um,944980

@@ -12,8 +12,9 @@ the release counts and the AHB-Lite register block.
 
 ![eqm_top routed](runs/eqm_top_route.png)
 
-The picture is the routed fourth layout of the top after the ECO of
-commit 0fdb660 (run 2026-12-27-top-eco-rounds), M2 to M6: the eight
+The picture is the routed fourth layout of the top after the ECO and the
+clock-layer ECO of commit 228bcdc (run 2026-12-27-top-clock-layers), M2 to
+M6: the eight
 partitions in two rows with their link edges outward, the spine between
 them with the release counts in its middle, the west column, and the edge
 strips. The routed partition alone is in `runs/eqm_link_route.png`.
@@ -24,25 +25,27 @@ The partition `eqm_link` is SIGNOFF PASS with 28 checks (run
 rule reads 0 after the clock-layer ECO in `make link-eco`. The top
 `eqm_top`, with its eight partitions merged, is SIGNOFF PASS with 29 checks
 and its figures recorded in `runs/signoff.csv` (run
-2026-12-27-top-eco-rounds, flow at commit 0fdb660): setup +1.7 ps at SS,
-hold +5.7 ps at FF, routing, LVS and DRC clean, IR 1.58% at the bumps,
-clock pin slew 53.9 ps, port-register skew 35.7 ps. It was closed on the
+2026-12-27-top-clock-layers, flow at commit 228bcdc): setup +2.0 ps at SS,
+hold +4.7 ps at FF, routing, LVS and DRC clean, IR 1.58% at the bumps,
+clock pin slew 53.9 ps, port-register skew 35.6 ps. It was closed on the
 fourth layout (run 2026-12-27-top-fourth-layout: clock leaf nets and
 trunk routed before the signal nets, 4 h 21 min of detailed route) by
-the top's ECO stage in two rounds. The first round balances the clock on
-the routed parasitics, takes logic off detours, buffers long routed
-wires and repairs on placement estimates for the nets it changes; the
+the top's ECO stage in two rounds and a clock-layer ECO after them. The
+first round balances the clock on the routed parasitics, takes logic off
+detours, buffers long routed wires, sizes up slow drivers of partition
+pins and repairs on placement estimates for the nets it changes; the
 second round runs the same repairs on the first round's routed result,
 extracted again, with the clock left alone, and moves port buffers that
-the placer left far from their ports. The ECO in one round (commit
-c039ac6, run 2026-12-27-top-eco-detours) had left setup -13.8 ps on 18
-endpoints and 29 slew pins. The top's hand-off views (LEF, Liberty,
-SPEF and SDC of the whole block) are not yet built.
+the placer left far from their ports. The clock-layer ECO routes again,
+under blockages, the clock nets that the reroute took off their layers.
+The top's hand-off views (`make top-views`: GDS, LEF, Liberty for each
+corner, netlist, SPEF, SDC of each mode) are built from this layout.
 
-Two of the project's own checks on the final layouts are still open, so
-the block is not released (see the open list below): flat timing over
-both levels (setup -15.6 ps into one partition) and the clock-layer rule
-at the top (177 shapes). `make signoff` has not yet run from a clean
+Three of the project's own checks on the final layouts still miss, so
+the block is not released (see the open list below): `clk_core` skew
+through the hierarchy (100.1 ps at SS against 100), flat timing over
+both levels (setup -0.5 ps on one port path) and the clock-layer rule at
+the top (35 shapes). `make signoff` has not yet run from a clean
 checkout. The figures below come from the runs named beside them
 (records in `runs/`).
 
@@ -72,30 +75,30 @@ checkout. The figures below come from the runs named beside them
 | `clk_core` skew, `eqm_link` alone (signoff) | 100 ps through the hierarchy | 73.1 ps (71.4 ps before the clock-layer ECO) | 2026-12-26-link-clock-layers |
 | `clk_core` insertion delay, `eqm_link` alone | 600 ps through the hierarchy | at most 332 ps at SS | 2026-12-25-link-route |
 | `clk_core` skew and insertion through the hierarchy, flow estimate at the top's clock tree (late arrivals, SS, placement parasitics) | 100 ps, 600 ps | spread 95.7 ps, largest 605.3 ps; top registers alone 526.1 to 593.1 ps (504.8 to 599.2 on the second layout) | 2026-12-26-top-balanced-tree |
-| `clk_core` skew at the port registers (signoff clocks) | 55.6 ps | fourth layout after the ECO: 37.0 ps at SS (third layout after its ECO: 44.1 ps) | 2026-12-27-top-fourth-layout |
-| `clk_core` skew and insertion through the hierarchy (`make clock-tree`, routed top) | 100 ps, 600 ps | fourth layout after the ECO of commit 0fdb660: skew 99.8 ps SS, 74.7 TT, 66.1 FF; insertion 541.5 ps SS; passes (after the ECO of c039ac6: 99.1 ps; third layout after its ECO: 110.8 ps) | 2026-12-27-top-eco-rounds |
-| flat timing, both levels (`make flat-timing` checks, from the `make clock-tree` sessions, routed top, boundary nets joined) | slack 0 at SS and FF, both modes | fourth layout after the ECO of commit 0fdb660: setup -15.6 ps at SS (19 endpoints, 18 in `u_link7`, the worst from the top's reset register into its reset tree), hold +4.4 ps at FF (after the ECO of c039ac6: -31.9 ps on 58, +4.4 ps); every loaded net has parasitics | 2026-12-27-top-eco-rounds |
-| SLVT share | at most 35% of cells | 7.75% of the block's cells (19,228 of 248,054) on the signed-off layouts (8.04% on the second routed top) | `make cells-and-area` on 2026-12-27-top-eco-rounds |
+| `clk_core` skew at the port registers (signoff clocks) | 55.6 ps | fourth layout, commit 228bcdc: 35.6 ps at SS (third layout after its ECO: 44.1 ps) | 2026-12-27-top-clock-layers |
+| `clk_core` skew and insertion through the hierarchy (`make clock-tree`, routed top) | 100 ps, 600 ps | fourth layout after the ECO and clock-layer ECO of commit 228bcdc: skew 100.1 ps SS (fails by 0.1 ps), insertion 541.8 ps SS; TT and FF pass (after the ECO of 0fdb660: 99.8 ps SS, 74.7 TT, 66.1 FF, 541.5 ps; third layout after its ECO: 110.8 ps) | 2026-12-27-top-clock-layers |
+| flat timing, both levels (`make flat-timing` checks, from the `make clock-tree` sessions, routed top, boundary nets joined) | slack 0 at SS and FF, both modes | fourth layout after the ECO and clock-layer ECO of commit 228bcdc: setup -0.5 ps at SS on one port path (`crd7_valid` to a top clock gate), hold +4.4 ps at FF (after the ECO of 0fdb660: -15.6 ps on 19 endpoints, 18 of them the reset paths into `u_link7`); every loaded net has parasitics | 2026-12-27-top-clock-layers |
+| SLVT share | at most 35% of cells | 7.75% of the block's cells (19,226 of 248,053) on the signed-off layouts (8.04% on the second routed top) | `make cells-and-area` on 2026-12-27-top-clock-layers |
 | manufacturability, clock layers, partition | 0 | 0 (1,041 before the clock-layer ECO) | 2026-12-26-link-clock-layers, `make manufacturability` in 2026-12-26-top-routed |
 | manufacturability, padding | 0 | 0 in the partition and in the routed top | 2026-12-26-top-balanced-tree |
 | manufacturability, reserved M7 tracks | 0 | 0 in the partition (no M7) and in the routed top (367,251 M7, V6 and V7 shapes) | 2026-12-26-top-balanced-tree |
-| manufacturability, clock layers, top | 0 | 177 on the fourth layout after the ECO of commit 0fdb660: 112 trunk, 65 leaf shapes (301 after the ECO of 08afa8a; 500 after the ECO of c039ac6, which routed the leaf nets as signal nets; 1,829 on the third layout after its ECO) | 2026-12-27-top-eco-rounds |
-| four-state reset (`make four-state`) | no unknown control output | 0 at both levels, with the RTL of commit d28399d (Icarus could not compile the release counts before it) | 2026-12-27-top-eco-rounds |
-| scan shift through every chain (`make scan-shift`) | every chain | every chain of both levels shifts through on the signed-off layouts: 36 at the top (32 through the partitions), 4 in the partition | 2026-12-27-top-eco-rounds |
+| manufacturability, clock layers, top | 0 | 35 on the fourth layout after the clock-layer ECO of commit 228bcdc, all trunk, on 12 nets (177 after the ECO alone: 112 trunk, 65 leaf; 1,829 on the third layout after its ECO) | 2026-12-27-top-clock-layers |
+| four-state reset (`make four-state`) | no unknown control output | 0 at both levels, with the RTL of commit d28399d (Icarus could not compile the release counts before it) | 2026-12-27-top-clock-layers |
+| scan shift through every chain (`make scan-shift`) | every chain | every chain of both levels shifts through on the signed-off layouts: 36 at the top (32 through the partitions), 4 in the partition | 2026-12-27-top-clock-layers |
 | channels between partitions | at most 12 um | 10.2 um (floorplan from the partition's abstract) | 2026-12-25-top-ir-partition |
 | top setup after placement repair | slack 0 | -19.35 ps (TNS -237 ps) | 2026-12-25-top-release-box |
 | top ports to their registers (`make port-distance`) | limits from the port budgets | every interface within; grant ready inputs 294 um of 450 | 2026-12-25-top-release-box |
 | top setup and hold after the clock tree | slack 0 | setup -82.8 ps after repair (TNS -0.33 ns, 13 endpoints, 8 of them release counts to a clock-gate enable); hold +9.9 ps at FF | 2026-12-26-top-balanced-tree |
 | top global route | no overflow | fourth layout: 0 overflow, 14.27% of resources; after its repair, with the tree's buffers held, -77.3 ps on 13 endpoints, hold +10.0 ps; leaf nets routed first with 0 shapes over the clock-layer rule, then the trunk with 43 (third layout: -84.1 ps on 15 endpoints, 41 trunk shapes, leaf nets left to the detailed route) | 2026-12-26-top-eco-spacing-rule |
 | top detailed route | clean | fourth layout: 149 markers after its 16 passes (33,527 after pass 0, 1,446 after pass 3), 4 h 21 min at 12 threads, 25.2 GB (third layout: 50 markers, 3 h 08 min) | 2026-12-27-top-fourth-layout |
-| top ECO stage (`make top-eco1`, `make top-eco`) on the routed top | clean | fourth layout, ECO of commit 0fdb660: round 1 3,784 nets routed again in 24 minutes with its extraction, round 2 343 nets in 18 minutes, 0 router markers after each, no net without wires, 32.1 GB at the peak at 12 threads (ECO of c039ac6 in one round: 0 markers, 52 minutes) | 2026-12-27-top-eco-rounds |
+| top ECO stage (`make top-eco2`, `make top-eco`) on the routed top | clean | fourth layout, commit 228bcdc: round 1 3,792 nets routed again in 20 minutes with its extraction, round 2 339 nets in 24 minutes, clock-layer ECO 61 clock nets in 70 minutes; 0 router markers after each, 30.8 GB at the peak at 12 threads (ECO of c039ac6 in one round: 0 markers, 52 minutes) | 2026-12-27-top-clock-layers |
 | top static IR drop at the floorplan, partition abstract and 58.9 mW per partition (estimate) | 2.0% per rail (top share of 3%) | VDD 1.27%, VSS 1.23% | 2026-12-25-top-ir-partition |
-| top static IR drop at the bumps (signoff ir, partitions at their own run's power) | 2.0% per rail | fourth layout after the ECO of commit 0fdb660: 1.58% worst, 11.0 mV (the same after the ECO of 08afa8a and of 925a183; 0.42%, 0.70% on the third layout before its ECO) | 2026-12-27-top-eco-rounds |
+| top static IR drop at the bumps (signoff ir, partitions at their own run's power) | 2.0% per rail | fourth layout, commit 228bcdc: 1.58% worst, 11.0 mV (the same after the ECOs of 0fdb660, 08afa8a and 925a183; 0.42%, 0.70% on the third layout before its ECO) | 2026-12-27-top-clock-layers |
 | `signoff run` of `eqm_link` | SIGNOFF PASS | SIGNOFF PASS, 28 checks, recorded in `runs/signoff.csv` | 2026-12-26-link-clock-layers |
-| top setup and hold, routed (signoff slack) | slack 0 | fourth layout after the ECO of commit 0fdb660: setup +1.7 ps at SS, hold +5.7 ps at FF, every corner and both modes passing (after the first round alone, ECO of c039ac6: -13.8 ps on 18 of 16,481 endpoints) | 2026-12-27-top-eco-rounds |
-| top clock pin slew at TT (signoff clocks) | 60 ps | fourth layout after the ECO of commit 0fdb660: 53.9 ps, the clocks check clean; port-register skew 35.7 ps (after the ECO of 337cb86: 81.2 ps on 2 of 7,490 pins) | 2026-12-27-top-eco-rounds |
-| top slew at SS (signoff electrical) | 320 ps | fourth layout after the ECO of commit 0fdb660: no pin over; capacitance passes (after the first round alone, ECO of c039ac6: 29 pins over, worst 557.2 ps) | 2026-12-27-top-eco-rounds |
-| `signoff run` of `eqm_top` | SIGNOFF PASS | SIGNOFF PASS, 29 checks, recorded in `runs/signoff.csv`: fourth layout after the ECO of commit 0fdb660 (the ECO of 17fcce2 before it: setup -2.8 ps on one endpoint and 5 slew pins at scan-port buffers; the ECO of 08afa8a: SIGNOFF FAIL, 27 passed, setup -105.3 ps, 20 slew pins) | 2026-12-27-top-eco-rounds |
+| top setup and hold, routed (signoff slack) | slack 0 | fourth layout, commit 228bcdc: setup +2.0 ps at SS, hold +4.7 ps at FF, every corner and both modes passing (after the ECO of 0fdb660: +1.7 ps, +5.7 ps; after the first round alone, ECO of c039ac6: -13.8 ps on 18 of 16,481 endpoints) | 2026-12-27-top-clock-layers |
+| top clock pin slew at TT (signoff clocks) | 60 ps | fourth layout, commit 228bcdc: 53.9 ps, the clocks check clean; port-register skew 35.6 ps (after the ECO of 337cb86: 81.2 ps on 2 of 7,490 pins) | 2026-12-27-top-clock-layers |
+| top slew at SS (signoff electrical) | 320 ps | fourth layout, commit 228bcdc: no pin over; capacitance passes (after the first round alone, ECO of c039ac6: 29 pins over, worst 557.2 ps) | 2026-12-27-top-clock-layers |
+| `signoff run` of `eqm_top` | SIGNOFF PASS | SIGNOFF PASS, 29 checks, recorded in `runs/signoff.csv`: fourth layout, commit 228bcdc (after the ECO of 0fdb660 alone: SIGNOFF PASS, 29 checks; the ECO of 08afa8a: SIGNOFF FAIL, 27 passed, setup -105.3 ps, 20 slew pins) | 2026-12-27-top-clock-layers |
 
 ## Test command
 
@@ -130,8 +133,9 @@ Other targets: `make model` (the three Murphi models, outside CI), the
 partition stages `make link-synth` to `make link-route`, `make link-eco`,
 `make link-views`, the top stages `make top-synth`, `make top-floorplan`,
 `make top-place`, `make top-cts`, `make top-grt`, `make top-route`,
-`make top-eco1` and `make top-eco` (the two rounds of repair and reroute on
-the routed top) and `make top-gds`,
+`make top-eco1`, `make top-eco2` (the two rounds of repair and reroute on
+the routed top), `make top-eco` (the clock-layer ECO after them), `make
+top-gds` and `make top-views`,
 `make scripts-tests` (the bad cases of the own checks), `make pin-orders`
 (the pin orders in `doc/pins`), `make port-distance` (each top port's
 distance to its registers), `make top-paths` (the failing setup paths of a
@@ -169,32 +173,37 @@ Closed:
   2026-12-26-link-clock-layers, commit 1347769), and its hand-off views
   (`make link-views`).
 - The top `eqm_top`: SIGNOFF PASS with the run recorded (run
-  2026-12-27-top-eco-rounds, commit 0fdb660), on the fourth layout after
-  the two-round ECO. Its own `make clock-tree`, `make scan-shift`, `make
-  cells-and-area` and `make four-state` pass on the final layouts.
+  2026-12-27-top-clock-layers, commit 228bcdc), on the fourth layout after
+  the two-round ECO and the clock-layer ECO, and its hand-off views (`make
+  top-views`). Its own `make scan-shift`, `make cells-and-area` and `make
+  four-state` pass on the final layouts.
 - The project's own checks (`scripts/`), each seen to fail on its bad case.
 - Pin orders of both levels (`doc/pins`), written from the partition's
   signed-off database and the top's floorplan.
 
 Open:
 
-- Flat timing over both levels on the signed-off top: setup -15.6 ps at
-  SS on 19 endpoints, 18 of them in partition `u_link7` (its enqueue and
-  dequeue counters and one clock gate), the 19th the enable of the top's
-  clock gate `_54689__clone1` (-0.9 ps). The worst path runs from the
-  top's reset register `g_link[7].g_mid.u_enq_mid.rst_n` into the reset
-  tree of `u_link7`, whose pin a BUFx2 at the top drives at 223.5 ps of
-  slew; the partition's timing view, which the ECO and sign-off read, does
-  not charge that slew. Hold passes (+4.4 ps at FF). A slew limit at the partitions'
-  pins in the top's ECO would let its repairs size such drivers.
+- `clk_core` skew through the hierarchy on the signed-off top: 100.1 ps at
+  SS against 100 ps (`make clock-tree`), from the top's register
+  `g_link[5].u_gnt_edge.skid_data[7]` to `u_link2/u_credit.sat_balance[358]`.
+  The ECO's first round balances the clock on the routed parasitics, and
+  the clock-layer ECO then routed 61 clock nets again (99.8 ps before it).
+  A margin in the balance or a clock check after the clock-layer ECO
+  would hold it inside the limit.
+- Flat timing over both levels on the signed-off top: setup -0.5 ps at SS
+  on one endpoint, the port path from the input `crd7_valid` through two
+  hold buffers to the enable of the top's clock gate `_54689__clone1`.
+  Hold passes (+4.4 ps at FF). The reset paths into `u_link7` (-15.6 ps
+  before) pass since the ECO sizes up slow drivers of partition pins with
+  little slack: the partitions' timing views have no index on an input's
+  transition, so the top's timing does not see such a slew.
 - Port budgets are counted from the mean clock arrival at the level's
   registers (the sign-off's `at_mean_arrival`). The top's sign-off, with
   the partitions seen through their timing views, reads that mean at
-  476.1 ps at SS on the signed-off layout; the flat check, which counts the
-  partitions' registers too, read 531.6 ps on the layout after the ECO of
-  c039ac6 (run 2026-12-27-top-eco-detours), where the input `gnt4_ready`
-  was its worst path at -31.9 ps against a worst of -13.8 ps at sign-off.
-  The two checks judge port paths against different references.
+  476.2 ps at SS on the signed-off layout; the flat check, which counts the
+  partitions' registers too, reads 531.4 ps. The two checks judge port
+  paths against different references, and the flat check's only miss is
+  such a path.
 - The ECO's second round leaves the clock, the detours, buffer removal
   and gate cloning to the first: its clock-slew step resized routed leaf
   drivers whose nets the resizer then timed on estimates, the removal
@@ -208,18 +217,20 @@ Open:
   breaks were such wires against cells or nets that the ECO changed. The
   ECO of 337cb86 frees them for its reroute, which cleared the routing and
   LVS checks but let the router move them with no layer bound.
-- The clock-layer rule at the top: 177 shapes on the signed-off layout
-  (112 trunk, 65 leaf; 301 after the ECO of 08afa8a, 1,829 on the third
-  layout after its ECO). The trunk shapes read on the layout of the ECO
-  of c039ac6 lie, all but two, within 0.04 to 1.3 um of a pin of their
-  net, just beyond the window of one row height that the rule allows, most
-  at the clock gates' delay buffers in the spine; the leaf shapes are leaf
-  nets that the ECO's reroute took above M4, since it keeps no layer bound
-  for the clock nets that it routes again. Blockages over the rerouted
-  leaf nets (written, `TOP_ECO_LEAF_MARGIN`, off) made the router's first
-  step ten times slower in a trial. A clock-layer stage after the ECO, as
-  the partition has (`make link-eco`), or the clock's ECO changes moved
-  before the clock pre-route, would close it.
+- The clock-layer rule at the top: 35 shapes on the signed-off layout, all
+  trunk, on 12 nets (177 after the ECO alone). The clock-layer ECO (`make
+  top-eco`) routes each breaking net again with the other nets' wires
+  fixed, the leaf nets under blockages on M5 to M7 and the trunk nets with
+  M2 to M4 blocked round their pins' windows; a pass that leaves router
+  markers is dropped whole. The 12 nets left have via stacks that do not
+  fit in their windows among the other nets' wires. Clearing the signal
+  wires out of those windows before the trunk pass and routing them after
+  it would give the stacks room.
+- Repair steps of the router at offsets -10, 0 and -5 stop on DRT-1231 at
+  three flop pins of the release box (`u_release.pending[2][295]` SE,
+  `u_release.pending[0][462]` SI, `g_link[4].u_drain_west.out_data[25]` D)
+  in the ECO's second round and in every pass of the clock-layer ECO,
+  about 12 minutes of lost work a pass.
 - The detailed route of the fourth layout took 4 h 21 min and ended at
   149 markers, its last passes slower while the markers barely moved; the
   trunk passes of the clock pre-route stall for about 13 minutes each on
@@ -236,9 +247,16 @@ Open:
   once more; a shared file waits for the next change to the clock
   pre-route, which restarts the top at the global route. They stay apart while the signed-off partition's
   ECO script is unchanged, since any change to it reruns the partition's
-  ECO and everything after it.
+  ECO and everything after it. The top's clock-layer ECO
+  (`flow/eqm_top/clock_layer_eco.tcl`) reads its procedures from
+  `clock_preroute.tcl` without running that script's passes, but repeats
+  its walk that tells trunk nets from leaf nets, which is top-level code
+  there.
 - `make signoff` has run to its verdict lines on a build that already held
-  both layouts, not yet from a clean checkout.
+  both layouts, not yet from a clean checkout. A run from a clean clone of
+  commit 55d319f started in this work; it needs more than one working
+  session (the top's detailed route alone takes over 4 hours), and its
+  stages are kept between sessions.
 - Scan chains: the top's stitching leaves the RTL's tie on a dangling net
   named after `scan_out[0]` to `[3]`. The flow removes such ties before
   global routing (structure passes and every chain shifts through on the
@@ -256,3 +274,4 @@ Open:
   passed again in CI.
 - The partition's IR drop is 0.996% of its 1.0% share, with the worst point
   at a clock buffer in the channel between the credit RAMs.
+
