@@ -119,6 +119,10 @@ export DETAILED_ROUTE_END_ITERATION = 15
 # room for the partitions' own tree (83 ps late at slow in their view).
 export TOP_ECO_CLOCK = 1
 export TOP_ECO_CLOCK_WINDOW = 85
+# Leaves whose earliest register arrives more than this many ps (late, slow)
+# before the block's latest register are raised, 5 ps inside the 100 ps
+# limit on clk_core skew through the hierarchy.
+export TOP_ECO_CLOCK_SPREAD = 95
 # Useful skew at failing endpoints keeps this much slack (ps) on the paths
 # that their registers launch (setup, slow) and capture (hold, fast).
 export TOP_ECO_SKEW_MARGIN = 20
