@@ -230,16 +230,14 @@ puts "Clock layer ECO: wires of [llength $frozen] nets set to FIXED"
 # The first step routes the nets without wires in tiles of 28 gcells, and
 # each repair step routes them again in the tiles of 14 gcells that hold a
 # marker. A repair step can stop on DRT-1231, as in the top's ECO, and the
-# next one goes on. Steps at offsets -10, 0 and -5 stopped so in every pass
-# of run 2026-12-27-top-clock-layers, at three flop pins of the release
-# box, so the steps start at the offsets that never stopped.
+# next one goes on.
 set signal_range "$::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)"
 set_routing_layers -signal $signal_range -clock $signal_range
 detailed_route -single_step_dr -output_drc $report -verbose 1
 drt::step_dr 28 0 3 8 0 64 0.95 3 1
 set cost 64
 set stops 0
-foreach offset {-2 -7 -12 -10 0 -5 -2 -7 -12} {
+foreach offset {-10 0 -5 -2 -7 -12 -10 0 -5} {
   if {[drt::detailed_route_num_drvs] == 0} break
   if {[catch {drt::step_dr 14 $offset 8 8 32 $cost 0.95 3 1} message]} {
     if {[incr stops] > 4 || ![string match "*1231*" $message]} {

@@ -119,12 +119,6 @@ export DETAILED_ROUTE_END_ITERATION = 15
 # room for the partitions' own tree (83 ps late at slow in their view).
 export TOP_ECO_CLOCK = 1
 export TOP_ECO_CLOCK_WINDOW = 85
-# Leaves whose earliest register arrives more than this many ps (late, slow)
-# before the block's latest register are raised. The plan is made on the
-# detailed route, and the reroute after it moved the block's latest register
-# from 565.1 to 570.7 ps on the fourth layout, so the spread keeps 10 ps
-# inside the 100 ps limit on clk_core skew through the hierarchy.
-export TOP_ECO_CLOCK_SPREAD = 90
 # Useful skew at failing endpoints keeps this much slack (ps) on the paths
 # that their registers launch (setup, slow) and capture (hold, fast).
 export TOP_ECO_SKEW_MARGIN = 20

@@ -284,34 +284,6 @@ proc top_eco_plan_clock {window step} {
   }
   puts [format "top ECO: clock plan, %d delay buffers ahead of partition pin buffers (%d each for the shift), %d ahead of leaf drivers raised to %.1f ps, %d leaf drivers of another kind left" \
       $pins $shift $leaves $target $skipped]
-
-  # Raise the top's earliest leaves
-  # The window above goes by a leaf's mean, and the earliest leaves are
-  # clock gates of 9 to 16 registers: after the ECO of commit 228bcdc the
-  # skew through the hierarchy read 100.1 ps at SS from the register of
-  # such a gate (471.7 ps, late, slow, routed) to u_link2's latest register
-  # (its pin plus the partition's longest tree path, derated). Each leaf
-  # whose earliest register arrives more than spread ps before the block's
-  # latest register gets as many delay buffers as bring it within that
-  # spread, as long as its latest register stays below the block's latest.
-  set block_high [expr {max([lindex $top end], $latest + $shift * $step + 1.05 * $tree_max)}]
-  set floor [expr {$block_high - $::env(TOP_ECO_CLOCK_SPREAD)}]
-  set early 0
-  dict for {name arrivals} [top_leaf_arrivals] {
-    set sorted [lsort -real $arrivals]
-    set low [lindex $sorted 0]
-    if {$low >= $floor} continue
-    set need [expr {int(ceil(($floor - $low) / $step))}]
-    set room [expr {int(floor(($block_high - [lindex $sorted end]) / $step))}]
-    set count [expr {min($need, $room)}]
-    if {$count < 1 || ([dict exists $plan $name] && [lindex [dict get $plan $name] 1] >= $count)} continue
-    set input [top_eco_clock_input [top_eco_db_inst $name]]
-    if {$input eq ""} continue
-    puts [format "top ECO: early leaf %s, %d registers from %.1f ps, %d delay buffers" $name [llength $arrivals] $low $count]
-    dict set plan $name [list $input $count]
-    incr early
-  }
-  puts [format "top ECO: clock plan, block's latest register %.1f ps, %d early leaves raised to %.1f ps" $block_high $early $floor]
   return $plan
 }
 
@@ -1608,15 +1580,12 @@ orfs_write_db $::env(RESULTS_DIR)/[expr {$top_eco_round == 1 ? "5_4" : "5_6"}]_e
 # the same two flop pins (u_release.pending[0][462] SI and
 # g_link[4].u_drain_west.out_data[25] D), after 17 and 2 minutes of work
 # that the stop threw away, and the step at -10 went through (run
-# 2026-12-27-top-eco-detours). In the second round of run
-# 2026-12-27-top-clock-layers the steps at -10, 0 and -5 all stopped, at
-# u_release.pending[2][295] SE too, so the steps now start at the offsets
-# that have never stopped (-2, -7, -12).
+# 2026-12-27-top-eco-detours).
 proc top_eco_route {report steps} {
   detailed_route -single_step_dr -output_drc $report -verbose 1
   drt::step_dr 28 0 3 8 0 64 0.95 3 1
   set cost 32
-  set offsets {-2 -7 -12 -10 0 -5}
+  set offsets {-10 0 -5 -2 -7 -12}
   set stops 0
   for {set index 0} {$index < $steps} {incr index} {
     set markers [drt::detailed_route_num_drvs]
