@@ -151,14 +151,52 @@ On the same databases (CPUs 10 to 14):
 - ``make scan-shift cells-and-area four-state``: pass (36 chains at the
   top, 4 in the partition; SLVT 7.75%; no unknown control output).
 
+Trial: a rule for early leaves (commit 245729c)
+-----------------------------------------------
+
+The own clock check read its earliest register under one of the top's
+clock gates, whose leaves hold 9 to 16 registers; the clock balance goes
+by a leaf's mean and had raised none of them. A rule in the ECO's clock
+plan (``TOP_ECO_CLOCK_SPREAD``) then gave each leaf whose earliest
+register arrives more than the spread before the block's latest register
+one delay buffer, as long as its latest register stays below the block's
+latest. At 95 ps it raised no leaf, because the plan is made on the
+detailed route, where the block's latest register read 565.1 ps against
+570.7 after the reroutes; at 90 ps it raised six clock-gate leaves
+(470.4 to 474.8 ps). The repair steps of the ECO and of the clock-layer
+ECO started at offsets -2, -7 and -12 in the same commit, and no step
+stopped on DRT-1231: round 1 took 20 minutes (markers 6,493, 142, 15, 3,
+3, 3, 0), round 2 11 minutes (876, 33, 0), the clock-layer ECO 59
+minutes (leaf pass 15 nets and 77 shapes; trunk rounds of 42 nets with 47
+markers, dropped, then 36, 13 with 1 marker, dropped, 12 and 2; 205
+shapes down to 42).
+
+Results on that layout (CPUs 0 to 11; sign-off stopped after its slack
+check had failed):
+
+================================ ================= ===================
+check                            trial             this run's layout
+================================ ================= ===================
+``make clock-tree``, skew at SS  95.0 ps, passes   100.1 ps
+sign-off slack, setup at SS      -21.5 ps (2)      +2.0 ps
+``make flat-timing``, setup      -40.2 ps (3)      -0.5 ps (1)
+clock-layer rule, top            42                35
+================================ ================= ===================
+
+The failing paths of both timing checks run from the input
+``gnt4_ready`` to the enables of the clock gate ``_54633_`` and its
+clone. The trial was taken back at commit 5a8732c, so that the flow
+builds this run's signed-off layout again.
+
 Open after this run
 -------------------
 
 - ``clk_core`` skew through the hierarchy, 100.1 ps. The clock balance of
   the ECO's first round aims the top's late registers at the block's
-  latest register, and the stage after it moves the trunk. A margin in
-  the balance (a narrower window) or a clock check after the clock-layer
-  ECO would hold the skew inside 100 ps.
+  latest register, and the stage after it moves the trunk. The trial
+  above held it at 95.0 ps but cost 21.5 ps of setup on a port path into
+  a clock gate: the rule needs the paths through the raised gates in its
+  limit.
 - Flat timing, -0.5 ps on the port path ``crd7_valid``. The flat session
   and sign-off take the port budgets from different mean arrivals.
 - Clock-layer rule, 35 trunk shapes on 12 nets whose via stacks do not
@@ -166,5 +204,6 @@ Open after this run
   signal wires out of those windows before the trunk pass and routing
   them after it would give the via stacks room.
 - Repair steps at offsets -10, 0 and -5 stop on DRT-1231 at three flop
-  pins of the release box in every session; starting at the offsets that
-  never stop (-2, -7, -12) would save about 12 minutes a pass.
+  pins of the release box in every session; starting at -2, -7 and -12,
+  as in the trial, no step stopped and each clock-layer pass took about
+  9 minutes instead of 15.

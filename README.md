@@ -188,8 +188,10 @@ Open:
   `g_link[5].u_gnt_edge.skid_data[7]` to `u_link2/u_credit.sat_balance[358]`.
   The ECO's first round balances the clock on the routed parasitics, and
   the clock-layer ECO then routed 61 clock nets again (99.8 ps before it).
-  A margin in the balance or a clock check after the clock-layer ECO
-  would hold it inside the limit.
+  A trial (commit 245729c, taken back at 5a8732c) gave the earliest
+  clock-gate leaves a delay buffer each: skew 95.0 ps, but sign-off setup
+  -21.5 ps on the port path `gnt4_ready` into clock gate `_54633__clone1`
+  and flat setup -40.2 ps (run 2026-12-27-top-clock-layers).
 - Flat timing over both levels on the signed-off top: setup -0.5 ps at SS
   on one endpoint, the port path from the input `crd7_valid` through two
   hold buffers to the enable of the top's clock gate `_54689__clone1`.
@@ -230,7 +232,8 @@ Open:
   three flop pins of the release box (`u_release.pending[2][295]` SE,
   `u_release.pending[0][462]` SI, `g_link[4].u_drain_west.out_data[25]` D)
   in the ECO's second round and in every pass of the clock-layer ECO,
-  about 12 minutes of lost work a pass.
+  about 12 minutes of lost work a pass. Started at -2, -7 and -12 in the
+  trial of commit 245729c, no step stopped.
 - The detailed route of the fourth layout took 4 h 21 min and ended at
   149 markers, its last passes slower while the markers barely moved; the
   trunk passes of the clock pre-route stall for about 13 minutes each on
