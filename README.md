@@ -256,10 +256,17 @@ Open:
   its walk that tells trunk nets from leaf nets, which is top-level code
   there.
 - `make signoff` has run to its verdict lines on a build that already held
-  both layouts, not yet from a clean checkout. A run from a clean clone of
-  commit 55d319f started in this work; it needs more than one working
-  session (the top's detailed route alone takes over 4 hours), and its
-  stages are kept between sessions.
+  both layouts, not yet to its end from a clean checkout. A run from a
+  clean clone of commit 55d319f (CPUs 10 to 14, empty `HOME`) stopped in
+  the partition after 2 h 8 min: the partition's databases match the
+  signed-off ones through detailed placement but not from the clock tree
+  on (the scan restitch after the tree read 13,441 um of flop-to-flop
+  length before its work, against 14,668 um in the log of the signed-off
+  build, written before the stages were hashed by content), and the
+  partition's clock-layer ECO then stopped on DRT-1231 at a scan-enable
+  pin (`u_credit.sat_balance[387]`) in its first trunk pass, since that
+  script, unlike the top's, does not step over such a stop. Every later
+  step failed for want of the partition's views.
 - Scan chains: the top's stitching leaves the RTL's tie on a dangling net
   named after `scan_out[0]` to `[3]`. The flow removes such ties before
   global routing (structure passes and every chain shifts through on the
