@@ -119,7 +119,8 @@ clone with an empty `HOME` it took 15 minutes 35 seconds on 15 cores at
 commit 975e28e, and passed; at commit 1f96196 it passed in 17 minutes 2
 seconds on 15 cores (28 minutes 13 seconds on 3 cores at commit 1b7690c,
 with the top's ECO running beside it); at commit f624d90 it passed in 12
-minutes 55 seconds on 15 cores.
+minutes 55 seconds on 15 cores, and at commit 954e121 in 13 minutes 4
+seconds on 15 cores.
 
 `make signoff` builds both levels to GDS and their hand-off views (`make
 views`: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC), runs
