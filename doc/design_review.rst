@@ -334,3 +334,30 @@ reviewed in the same way, against the requirements and the interface guide.
      - minor
      - Text corrected.
      - Floorplan log (``floorplan: spine wires``)
+
+Write data cut by the ``hclk`` reset
+------------------------------------
+
+This case was shown by a bench case rather than by a review, and changed the
+register access path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - ``hresetn`` falls in the first data cycle of a core write. The slave
+       sees its own reset only two or three edges later and sent the bus
+       value of a master in reset to the core side at the first data edge,
+       so ``OWN_MODULE``, ``CTRL``, ``MODULE_TABLE``, ``BALANCE`` or
+       ``LIMIT`` took a value that no master wrote.
+     - major
+     - The slave takes the write data at the first data edge and sends the
+       request at the fourth at the earliest, only while its synchronized
+       reset is high. A core access takes 3 ``hclk`` cycles more.
+     - ``eqm_top test=ahb_reset``, 40 writes cut in their first data cycle

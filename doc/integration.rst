@@ -46,8 +46,8 @@ is low, and for address phases at the first two or three ``hclk`` edges after
 it rises, the AHB slave shows ``ahb_hreadyout`` high and completes any
 transfer with OKAY and no effect. Start no AHB transfer to the block before
 the fourth ``hclk`` edge after ``hresetn`` rises. The first access to a core
-register after an ``hclk`` reset waits about 12 ``hclk`` cycles while the
-handshake is released.
+register after an ``hclk`` reset takes up to 16 ``hclk`` cycles, since it
+waits while the handshake is released.
 
 Start-up sequence
 -----------------
@@ -79,8 +79,9 @@ must write this chip's balances back, and each peer's software must add the
 credit that this chip owed it to the peer's balances of its queues towards
 this chip. Both need the credit allocation agreed between the modules, which
 the block does not hold. While this chip is not enabled it takes no credit
-word and sends no grant word, so none of these ``BALANCE`` writes can race a
-credit update of the same queue.
+word or release event. After a core reset it has no pending count, so it
+sends no grant word either. None of these ``BALANCE`` writes can therefore
+race a credit update of the same queue.
 
 No admission limit per queue
 ----------------------------

@@ -28,7 +28,7 @@ Both resets are asynchronous at the port and are synchronized inside the
 block. You must hold ``rst_core_n`` low for at least 4 cycles of ``clk_core``
 and ``hresetn`` low for at least 4 cycles of ``hclk``. The two resets are
 independent, and either can be asserted alone at any time. Both must be
-asserted once at power-up.
+asserted once at power-up. ``hclk`` may stop between AHB transfers.
 
 Inside the block the core reset starts and ends 3 to 4 edges of
 ``clk_core`` after the port changes, and the ``hclk`` reset 2 to 3 edges of
@@ -74,12 +74,16 @@ The descriptor is opaque except its cost, ``desc[63:56]``, in buffer units
 (96 with ``MODULES`` = 12). Queue numbers at or above ``8*MODULES`` do not
 exist.
 An enqueue to such a queue is accepted, discarded and counted in
-``ENQ_DISCARD[i]``.
+``ENQ_DISCARD[i]``. It is counted when it reaches the partition, which on a
+full link waits until a descriptor leaves.
 
 ``enq<i>_ready`` is low while the link's logic is in reset or clearing its
-RAMs, and while the link has no free descriptor. It can also be low for a
-few cycles when the enqueue path inside the block is full. No admission
-limit applies per queue, so a queue without credit can hold every free
+RAMs, and while the link has no free descriptor and its enqueue path is full.
+With no descriptor free, the path still takes two words on links 0, 1, 4 and
+5, and three on links 2, 3, 6 and 7. These words wait there and enter, in
+order and without loss, as descriptors leave. ``enq<i>_ready`` can also be
+low for a few cycles when the path is full on a link with free descriptors.
+No admission limit applies per queue, so a queue without credit can hold every free
 descriptor of its link and stop enqueue on that link until credit returns.
 
 Dequeue
@@ -90,8 +94,10 @@ least the cost of its head descriptor. A cost of 0 is always eligible. At
 most one descriptor leaves each link every two cycles. Among eligible queues
 the link serves the highest class first (class 7 is the highest). Within a
 class it serves modules in round-robin order, starting after the module
-served last in that class. A queue that stays eligible and has the highest
-class is served in every frame until it empties or its credit runs out.
+granted last in that class, also when that grant was cancelled by a lowered
+balance. A queue that stays eligible and is the only eligible queue of the
+highest class is served in every frame until it empties or its credit runs
+out.
 
 Each dequeue subtracts the head descriptor's cost from the queue's balance.
 Descriptors of one queue leave in the order they were enqueued. No
@@ -120,7 +126,7 @@ A credit-return word accepted on ``crd<i>`` credits queue
 discarded and counted in ``CRD_DISCARD[i]`` when its parity is odd, a
 reserved bit is set, ``dest`` differs from ``OWN_MODULE`` or ``source`` is
 at or above ``MODULES``. A word with an amount of 0 is accepted and changes
-nothing.
+only a balance above the limit, like any update.
 
 A credit update sets the balance to ``min(balance + amount, limit)``. An
 update where ``balance + amount`` exceeds ``limit`` is counted in
@@ -193,7 +199,8 @@ gets an ERROR. Writes to read-only registers are ignored with OKAY.
 
 Registers in the ``hclk`` domain answer with one wait state. Registers in the
 ``clk_core`` domain are reached over a handshake between the clocks and add
-wait states, at most 60 ``hclk`` cycles per access under any traffic. While
+wait states, at most 60 ``hclk`` cycles per access under any traffic,
+counted from the end of the RAM clear for an access that waits for it. While
 the core logic is in reset, an access to a core register gets an ERROR
 without waiting. The reset takes up to 3 ``hclk`` cycles to reach the
 ``hclk`` side, so an access in that window ends with an ERROR, or with its
@@ -201,7 +208,11 @@ result if the core finished it, after the handshake. An access to a core registe
 the clear to end and then completes.
 
 If ``hresetn`` is asserted while a core access is in flight, the core side
-completes that access and its result is dropped.
+completes that access and its result is dropped. A core write that
+``hresetn`` cuts keeps the old value or takes the written one. The slave
+takes the write data at the first data edge and sends the access to the core
+side no earlier than the fourth, so a write cut in its first data cycle keeps
+the old value.
 
 Register map
 ~~~~~~~~~~~~
@@ -229,6 +240,7 @@ address             name                      access domain  content
 0x1004 + 0x400*i    ``LIMIT[i][q]``           RW     core    bits 15:0; address + 8*q
 =================== ========================= ====== ======= =============================================
 
+Bits outside the listed fields read as zero, and writes to them are ignored.
 Entries of ``MODULE_TABLE`` at or above ``MODULES`` read as zero, and writes
 to them are ignored. Counters are 32-bit, wrap at 2^32 and are cleared by a
 core reset.
@@ -252,6 +264,7 @@ register read and credit update of one queue     the read returns the balance be
 eight credit ports to one partition              one update every two cycles, round robin over the ports
 release event and drain of one pending count     both apply in the same cycle
 ``MODULE_TABLE`` write and grant words formed    up to five words per link that are formed before the write takes effect leave on the old link with the old ``PEER_LINK``; to move a module, clear ``VALID`` and let the old link's port take its words first
+``OWN_MODULE`` write and credit words in flight  a word is checked against the value in effect when it reaches its extractor, so a word taken before the write can be checked against either value
 AHB access during a core reset                   ERROR, no wait
 AHB access during the RAM clear                  waits for the clear, then completes
 AHB access during ``hresetn``                    not accepted; ``hreadyout`` is high and the access is lost
@@ -260,7 +273,10 @@ AHB access during ``hresetn``                    not accepted; ``hreadyout`` is 
 Fixed latencies
 ~~~~~~~~~~~~~~~
 
-Measured without contention:
+Each figure holds without contention and counts clock edges. A path from a
+port starts at the edge at which the word transfers there. A path to
+``deq<i>`` ends at the first edge at which the descriptor can transfer there,
+which with ``deq<i>_ready`` high is the edge at which it transfers.
 
 =================================================================== ===============
 path                                                                cycles, at most

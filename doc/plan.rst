@@ -456,8 +456,13 @@ Register access path
 ~~~~~~~~~~~~~~~~~~~~
 
 The AHB slave answers ``ID``, ``STATUS`` and ``CONFIG`` itself with one wait
-state. For every other register it toggles a request and holds the address,
-write data and direction until the acknowledge toggles back. The request and
+state. For every other register it takes the write data at the first data
+edge and toggles a request at the fourth data edge at the earliest, while its
+synchronized ``hclk`` reset is still high. It holds the address, write data
+and direction until the acknowledge toggles back. A master in reset no longer
+drives its write data, and an ``hresetn`` that falls in the first data cycle
+reaches the slave by the fourth edge, even with one edge lost to
+metastability, so such data never passes to the core side. The request and
 a hold flag cross to ``clk_core``, and the acknowledge, its echo of the hold,
 ``core_up`` and ``core_ready`` cross to ``hclk``, each through a two-flop
 synchronizer (``eqm_sync``). The held fields and the result are sampled only
@@ -477,10 +482,11 @@ sets the value and recomputes ``credit_ok``, and a read returns the value in
 c1, after every earlier update and dequeue of the queue. The core-side unit
 never sends an access to a partition before its RAM clear has ended.
 
-One access to a ``BALANCE`` takes about 12 ``hclk`` cycles: a synchronizer
-crossing each way, about 14 ``clk_core`` cycles on the core
-side (one of them in the answer register beside the partition), and the
-response. Under traffic the access waits at most one frame for
+One access to a ``BALANCE`` takes about 15 ``hclk`` cycles: three data
+edges before the request leaves, so that an ``hresetn`` in the first data
+cycle reaches the slave before any write data passes, a synchronizer
+crossing each way, about 14 ``clk_core`` cycles on the core side (one of
+them in the answer register beside the partition), and the response. Under traffic the access waits at most one frame for
 its credit slot, so the limit of 60 ``hclk`` cycles per access has a wide
 margin. This is a plan figure, measured by the ``registers`` run of the top
 testbench.
@@ -556,7 +562,8 @@ zero. Because of the synchronizer, the slave takes an address phase only from
 the third ``hclk`` edge after ``hresetn`` rises, or the fourth when the rise
 falls within the first flop's setup window. No transfer may be started to the
 block before the fourth edge. Core traffic goes on. A core access in flight is
-completed by the core side and its result is dropped. After the reset the
+completed by the core side and its result is dropped. A core write cut in its
+first data cycle never leaves the slave and keeps the old value. After the reset the
 slave holds the handshake, the core side answers any request still pending
 with an error that the slave ignores, and the handshake is released. The first
 core access after an ``hclk`` reset therefore waits about 12 more ``hclk``

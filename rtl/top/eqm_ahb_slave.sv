@@ -61,6 +61,8 @@ module eqm_ahb_slave
   // data phase
   logic          phase_write;
   logic [15:2]   phase_address;
+  logic [31:0]   phase_wdata;
+  logic [1:0]    data_edges;
   logic [31:0]   local_rdata;
   logic          handshake_idle;
   logic          answered;
@@ -149,7 +151,11 @@ module eqm_ahb_slave
   // has left the hold that follows an hclk reset.
   assign handshake_idle = ~request_hold & ~echo_seen & (request_toggle == acknowledge_seen);
   assign answered = acknowledge_seen == request_toggle;
-  assign issue = (state == CORE_ISSUE) & core_up_seen & handshake_idle;
+  // A core request leaves no earlier than the fourth data edge, and only
+  // while the synchronized reset is high. An hresetn that falls in the first
+  // data cycle reaches reset_n by then, so write data that a master in reset
+  // drives never passes to the core side.
+  assign issue = (state == CORE_ISSUE) & (data_edges == 2'd3) & reset_n & core_up_seen & handshake_idle;
 
   // transfer sequence and response
   always_ff @(posedge hclk) begin
@@ -161,6 +167,12 @@ module eqm_ahb_slave
     end else begin
       case (state)
         CORE_ISSUE: begin
+          if (data_edges != 2'd3) begin
+            data_edges <= data_edges + 2'd1;
+          end
+          if (data_edges == 2'd0) begin
+            phase_wdata <= ahb_hwdata;
+          end
           if (!core_up_seen) begin
             state <= ERROR_FIRST;
             ahb_hresp <= 1'b1;
@@ -196,6 +208,7 @@ module eqm_ahb_slave
             ahb_hreadyout <= 1'b0;
             phase_write <= ahb_hwrite;
             phase_address <= address[15:2];
+            data_edges <= 2'd0;
             if (!size_ok || !(is_local || is_core) || (is_core && !core_up_seen)) begin
               state <= ERROR_FIRST;
               ahb_hresp <= 1'b1;
@@ -231,7 +244,7 @@ module eqm_ahb_slave
       request_toggle <= ~request_toggle;
       request_write <= phase_write;
       request_address <= phase_address;
-      request_wdata <= ahb_hwdata;
+      request_wdata <= phase_wdata;
     end
   end
 

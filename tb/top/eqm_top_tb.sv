@@ -3087,6 +3087,64 @@ module eqm_top_tb;
     end
   endtask
 
+  // a value that differs from two others in the bits of mask
+  function automatic logic [31:0] differing_value(input logic [31:0] mask, input logic [31:0] first,
+                                                  input logic [31:0] second);
+    logic [31:0] value;
+    do
+      value = rnd();
+    while ((value & mask) == (first & mask) || (value & mask) == (second & mask));
+    return value;
+  endfunction
+
+  // longest read after a cut
+  int cut_read_worst = 0;
+
+  // Cut a core write with hresetn between its address-phase edge and its
+  // first data edge. A master in reset drops its transfer at once and no
+  // longer drives its write data, so hwdata takes a value that nobody wrote.
+  task automatic first_cycle_cut(input logic [31:0] addr, input logic [31:0] mask, input logic [31:0] old_value,
+                                 input logic [31:0] new_value, input string what, output logic [31:0] data);
+    logic [31:0] floating;
+    real offset;
+    int tag;
+    int read_tag;
+    floating = differing_value(mask, old_value, new_value);
+    ahb_post(addr, 1'b1, new_value, WORD, NONSEQ, 1'b1, 1'b0, tag);
+    while (!(address_busy && int'(address_phase.tag) == (tag & 16'hFFFF)))
+      @(negedge hclk);
+
+    // reset inside the first data cycle
+    @(posedge hclk);
+    offset = span(1, 999) * ahb_period / 1000.0;
+    #(offset);
+    hresetn = 1'b0;
+    ahb_hsel = 1'b0;
+    ahb_htrans = IDLE;
+    ahb_hwdata = floating;
+    repeat (4) @(posedge hclk);
+    #(offset + 0.001);
+    hresetn = 1'b1;
+    ahb_rise_ns = $realtime;
+    if (result_resp[tag % 256] != LOST || result_cycles[tag % 256] != 0)
+      fail($sformatf("hresetn did not cut the write to %s in its first data cycle", what));
+
+    // read back after the slave settles
+    ahb_settle();
+    ahb_post(addr, 1'b0, 32'd0, WORD, NONSEQ, 1'b1, 1'b0, read_tag);
+    ahb_wait(read_tag);
+    data = result_data[read_tag % 256];
+    if (result_cycles[read_tag % 256] > cut_read_worst)
+      cut_read_worst = result_cycles[read_tag % 256];
+    if (result_resp[read_tag % 256] != OKAY)
+      fail($sformatf("%s read after hresetn got ERROR", what));
+    else if (data != (old_value & mask) && data != (new_value & mask))
+      fail($sformatf("%s reads %h after hresetn cut a write of %h in its first data cycle, %0.3f ns after the address phase; expected the old value %h or the written %h, hwdata in reset was %h",
+                     what, data, new_value, offset, old_value & mask, new_value & mask, floating));
+    note($sformatf("%s: hresetn %0.3f ns into the first data cycle of a write of %h, old %h, read %h", what, offset,
+                   new_value, old_value & mask, data));
+  endtask
+
   task automatic test_ahb_reset();
     int lq;
     int other;
@@ -3096,6 +3154,7 @@ module eqm_top_tb;
     logic [31:0] old_value;
     logic [31:0] new_value;
     int resp;
+    int module_id;
     configure(3, 1, 6, 0);
     lq = claim(below(LINKS), 0);
     other = claim(below(LINKS), 0);
@@ -3148,7 +3207,12 @@ module eqm_top_tb;
     ahb_settle();
     reg_expect(a_balance(lq / QUEUES, lq % QUEUES), 32'(balance[lq]), "BALANCE after a write during hresetn");
 
-    // reset in each cycle of a core write
+    // Reset in each cycle of a core write. A write that hresetn cuts in its
+    // first data cycle keeps the old value, in its second it keeps the old
+    // value or takes the written one, and from its third on it completes.
+    // wait_data_phase reads data_cycles before the master counts that edge,
+    // so hresetn falls in data cycle k + 3, or k + 2 where a simulator runs
+    // the master first. Every cut here is in the third data cycle or later.
     for (int k = 1; k <= 8; k++) begin
       old_value = 32'(balance[lq]);
       new_value = 32'(span(1, 65535));
@@ -3165,6 +3229,62 @@ module eqm_top_tb;
       apply_write(lq);
       run_cycles(100, "traffic");
     end
+
+    // hresetn in the first data cycle of a write to each core register
+    note("hresetn in the first data cycle of BALANCE and LIMIT writes");
+    for (int k = 0; k < 8; k++) begin
+      old_value = 32'(balance[lq]);
+      new_value = differing_value(32'h0000_FFFF, old_value, old_value);
+      first_cycle_cut(a_balance(lq / QUEUES, lq % QUEUES), 32'h0000_FFFF, old_value, new_value,
+                      $sformatf("BALANCE of %s", queue_name(lq)), data);
+      write_value[lq] = int'(data[15:0]);
+      apply_write(lq);
+      old_value = 32'(limit[other]);
+      new_value = differing_value(32'h0000_FFFF, old_value, old_value);
+      first_cycle_cut(a_limit(other / QUEUES, other % QUEUES), 32'h0000_FFFF, old_value, new_value,
+                      $sformatf("LIMIT of %s", queue_name(other)), data);
+      model_write(a_limit(other / QUEUES, other % QUEUES), data);
+    end
+
+    // Pause credit and release traffic, as grant and credit words follow
+    // OWN_MODULE and MODULE_TABLE. CTRL is cut with the core enabled and
+    // disabled in turn, so both values of its one bit are seen.
+    note("hresetn in the first data cycle of CTRL, OWN_MODULE and MODULE_TABLE writes");
+    for (int link = 0; link < LINKS; link++)
+      crd_auto[link] = 1'b0;
+    rel_auto = 1'b0;
+    wait_ports_idle(400);
+    repeat (200) @(posedge clk_core);
+    for (int k = 0; k < 8; k++) begin
+      if (core_enable != (k % 2 == 0))
+        reg_write(A_CTRL, 32'(k % 2 == 0));
+      old_value = 32'(core_enable);
+      new_value = rnd();
+      new_value[0] = old_value[0];
+      enable_done_cyc = -1;
+      first_cycle_cut(A_CTRL, 32'd1, old_value, new_value, "CTRL", data);
+      model_write(A_CTRL, data);
+      old_value = 32'(own_module);
+      new_value = differing_value(32'h0000_000F, old_value, old_value);
+      first_cycle_cut(A_OWN, 32'h0000_000F, old_value, new_value, "OWN_MODULE", data);
+      model_write(A_OWN, data);
+      module_id = below(MODULES);
+      old_value = {table_valid[module_id], 24'd0, table_peer[module_id], 1'b0, table_link[module_id]};
+      new_value = differing_value(TABLE_MASK, old_value, old_value);
+      first_cycle_cut(a_table(module_id), TABLE_MASK, old_value, new_value, $sformatf("MODULE_TABLE[%0d]", module_id),
+                      data);
+      model_write(a_table(module_id), data);
+    end
+    note($sformatf("the first read after each hresetn took up to %0d hclk cycles", cut_read_worst));
+
+    // restore the configuration
+    if (own_module != setup_own)
+      reg_write(A_OWN, 32'(setup_own));
+    for (int m = 0; m < MODULES; m++)
+      if ({table_valid[m], 24'd0, table_peer[m], 1'b0, table_link[m]} != table_entry(m))
+        reg_write(a_table(m), table_entry(m));
+    reg_write(A_CTRL, 32'd1);
+    traffic_random(40, 60);
     reg_expect(A_STATUS, 32'd1, "STATUS after hresetn");
     background_start();
     run_cycles(500, "traffic");
@@ -3517,6 +3637,11 @@ module eqm_top_tb;
         probe_latency = -1;
         repeat (span(0, 3)) @(posedge clk_core);
         send_enqueue(probe_queue, trial % 2 == 0 ? span(1, 255) : 0);
+        // wait for the port transfer, so that trials never overlap
+        for (int k = 0; k < 100 && probe_start < 0 && probe_latency < 0; k++)
+          @(posedge clk_core);
+        if (probe_start < 0 && probe_latency < 0)
+          fail($sformatf("enq%0d took no enqueue within 100 cycles", link));
         wait_empty(probe_queue, 100, "enqueue latency");
         if (probe_latency > ENQ_LATENCY_LIMIT)
           fail($sformatf("enq%0d to deq%0d took %0d cycles, the limit is %0d", link, link, probe_latency,
