@@ -197,15 +197,24 @@ proc link_clock_rule_count {trunk_nets leaf_nets} {
 # markers run nine copies of each tile at once, which also passed 8 GB, and
 # repair steps that rip up every net of a tile also took up the fixed nets
 # and left hundreds of shorts with them.
+# A repair step can stop on DRT-1231 when a wire meets a pin in a tile that
+# holds none of the pin's access points. The next step, on tiles shifted by
+# another offset, goes on from where the router stands, up to four stops.
 proc link_route {report} {
   detailed_route -single_step_dr -no_pin_access -output_drc $report -verbose 1
   drt::step_dr 28 0 3 8 0 64 0.95 3 1
   set cost 64
-  foreach offset {0 -5 -10 0 -5 -10 0 -5 -10} {
+  set stops 0
+  foreach offset {0 -5 -10 -2 -7 -12 0 -5 -10} {
     if {[drt::detailed_route_num_drvs] == 0} {
       break
     }
-    drt::step_dr 14 $offset 8 8 32 $cost 0.95 3 1
+    if {[catch {drt::step_dr 14 $offset 8 8 32 $cost 0.95 3 1} message]} {
+      if {[incr stops] > 4 || ![string match "*1231*" $message]} {
+        error $message
+      }
+      puts "Clock layer ECO: repair step at offset $offset stopped on DRT-1231, the next step goes on"
+    }
     set cost [expr {2 * $cost}]
   }
   set markers [drt::detailed_route_num_drvs]

@@ -106,8 +106,10 @@ export SKIP_INCREMENTAL_REPAIR = 0
 # one M6 wire from pass 9 to pass 48 (run 2026-12-25-top-routed). With 46
 # markers left from pass 13, its first stubborn-tiles pass (16) grew from 17
 # to 47 GB in 18 minutes and was killed for memory (run
-# 2026-12-26-top-pins-cfg).
-export DETAILED_ROUTE_END_ITERATION = 15
+# 2026-12-26-top-pins-cfg). On the fourth layout the markers fell only from
+# 167 after pass 11 to 149 after pass 15, while those four passes took 79
+# minutes (run 2026-12-27-top-fourth-layout), so it stops after pass 11.
+export DETAILED_ROUTE_END_ITERATION = 11
 
 # ECO
 # The top's ECO (eco.tcl) balances the clock on the routed parasitics
@@ -180,10 +182,10 @@ export LINK_ECO_ROUTE_PASSES = 12
 # detours, whose estimate of a moved net stopped the second trial with a
 # segmentation fault in the estimator (computeAverageCutResistance). It
 # repairs a few endpoints within tens of ps on routed wires, and the nets
-# that it makes are again timed on estimates until routed: setup and hold
-# get 5 ps of margin (hold read +4.4 ps at the fast corner after the first
-# round).
-export TOP_ECO2_SETTINGS = TOP_ECO_CLOCK=0 TOP_ECO_CLOCK_SLEW=0 TOP_ECO_DETOUR=0 TOP_ECO_PORT_SLEW=290 TOP_ECO_SETUP_MARGIN=10 LINK_ECO_HOLD_MARGIN=5
+# that it makes are again timed on estimates until routed: setup gets
+# 10 ps of margin, and hold keeps the first round's 10 ps against the
+# drift of a reroute noted above.
+export TOP_ECO2_SETTINGS = TOP_ECO_CLOCK=0 TOP_ECO_CLOCK_SLEW=0 TOP_ECO_DETOUR=0 TOP_ECO_PORT_SLEW=290 TOP_ECO_SETUP_MARGIN=10
 
 # Finishing
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_rc.tcl
