@@ -19,7 +19,14 @@ partitions in two rows with their link edges outward, the spine between
 them with the release counts in its middle, the west column, and the edge
 strips. The routed partition alone is in `runs/eqm_link_route.png`.
 
-**Status: both levels pass `signoff run`; the block is not yet released.**
+**Status: the top's RTL has changed since its signed-off layout, which
+therefore no longer matches the design; the block is not signed off.**
+The AHB slave now holds a core write until its own `hclk` reset could have
+been seen (commit f28a962), so that a write cut by `hresetn` keeps
+the old value or takes the written one. The top needs a new layout of the
+whole flow and a new `signoff run`. The layout figures below are those of
+the RTL before that change.
+
 The partition `eqm_link` is SIGNOFF PASS with 28 checks (run
 2026-12-26-link-clock-layers, flow at commit 1347769), and its clock-layer
 rule reads 0 after the clock-layer ECO in `make link-eco`. The top
@@ -57,9 +64,9 @@ checkout. The figures below come from the runs named beside them
 | enqueue and dequeue rate, worst link, top bench | at least 100% | 100%, 100% | `make bench-top` |
 | scheduler grant to descriptor at `deq<i>` | 6 cycles | 4 (assertion bound to the top bench at 6) | `make latency-cases` |
 | credit return at `crd<i>` to queue eligible | 8 cycles | 7 (assertion bound to the top bench at 8) | `make latency-cases` |
-| `crd<i>` to descriptor at `deq<j>`, asserted by the top bench | 15 cycles | 12 | `make bench-top`, run test=latency |
-| enqueue to descriptor, empty queue | 18 cycles | 10 | `make bench-top`, run test=latency |
-| AHB access to a core register | 60 `hclk` cycles | 11 | `make bench-top`, run test=registers |
+| `crd<i>` transfer to the first edge at which the descriptor can transfer at `deq<j>`, asserted by the top bench | 15 cycles | 12 | `make bench-top`, run test=latency |
+| `enq<i>` transfer to the first edge at which the descriptor can transfer at `deq<i>`, empty queue | 18 cycles | 14 | `make bench-top`, run test=latency |
+| AHB access to a core register | 60 `hclk` cycles | 14; 16 for the first access after an `hclk` reset | `make bench-top`, runs test=registers and test=ahb_reset |
 | `eqm_link` cells, first synthesis | about 22,000 | 22,307 at `MODULES` 12 | 2026-12-25-link-route |
 | `eqm_top` own cells, synthesis | about 15,000 (plan corrected to 35,000) | 33,111 with the two-cycle release drain (36,606 before) | 2026-12-25-release-pipeline |
 | mutants, partition bench | 26 of 30, 14 of 20 in control logic | 28 of 30, 19 of 20 | 2026-12-25-mutants |
