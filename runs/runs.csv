@@ -71,3 +71,4 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,no
 2026-12-27-top-clock-layers,2026-12-27,228bcdc,eqm_top,clock-layer ECO (fourth layout),,,,,0,,,leaf pass 12 nets; trunk rounds 45 (54 markers; not kept) 37 10 (10 markers; not kept) 11 1; rule 176 to 35 shapes; 70 min; 25.2 GB
 2026-12-27-top-clock-layers,2026-12-27,228bcdc,eqm_top,sign-off --record (fourth layout),0.0020,0,0.0047,,0,,,SIGNOFF PASS 29 checks; IR 1.58%; clock pin slew 53.9 ps; port skew 35.6 ps; clock-tree 100.1 ps SS (fails by 0.1); flat setup -0.5 ps (port path crd7_valid); clock-layer rule 35
 2026-12-27-top-clock-layers,2026-12-27,245729c,eqm_top,trial: ECO with the early-leaf rule at 90 ps and clock-layer ECO (fourth layout),-0.0215,,,,0,,,six clock-gate leaves raised; no DRT-1231 stop; clock-tree 95.0 ps SS passes; sign-off slack fails (gnt4_ready to _54633__clone1 ENA; 2 endpoints); flat -40.2 ps; clock-layer rule 42; taken back at 5a8732c
+2026-12-28-ahb-write-cut,2026-12-28,f28a962,eqm_top,RTL and bench,,,,,,,,AHB slave holds a core write to the fourth data edge; ahb_reset fails on 40 first-cycle cuts before and passes after; core access 14 hclk cycles (11 before); enqueue latency read 14 after the bench fix (10 before)

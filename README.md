@@ -126,8 +126,9 @@ clone with an empty `HOME` it took 15 minutes 35 seconds on 15 cores at
 commit 975e28e, and passed; at commit 1f96196 it passed in 17 minutes 2
 seconds on 15 cores (28 minutes 13 seconds on 3 cores at commit 1b7690c,
 with the top's ECO running beside it); at commit f624d90 it passed in 12
-minutes 55 seconds on 15 cores, and at commit 954e121 in 13 minutes 4
-seconds on 15 cores.
+minutes 55 seconds on 15 cores, at commit 954e121 in 13 minutes 4
+seconds on 15 cores, and at commit 22a5557 in 18 minutes 33 seconds on 7
+cores, with the partition's ECO running beside it.
 
 `make signoff` builds both levels to GDS and their hand-off views (`make
 views`: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC), runs
@@ -172,25 +173,32 @@ Closed:
   the plan, interface guide, design review, a third Murphi model and a new
   bench case that fails on the first version of the change. It changed
   again in form only at commit d28399d, called for by the four-state check,
-  which Icarus could not compile. Any later RTL change names the report,
-  review case or failing test that calls for it.
+  which Icarus could not compile. At commit f28a962 the top's AHB slave
+  began to hold a core write until its own `hclk` reset could have been
+  seen (design review case H1, bench run `ahb_reset`, whose new case fails
+  on the RTL before it; run 2026-12-28-ahb-write-cut). Any later RTL change
+  names the report, review case or failing test that calls for it.
 - Testbenches of both levels, written from the specification, with resets
   from a random start state at their minimum lengths; both pass the mutant
   bars and 90% coverage with no exclusion.
 - The partition `eqm_link`: SIGNOFF PASS with the run recorded (run
   2026-12-26-link-clock-layers, commit 1347769), and its hand-off views
   (`make link-views`).
-- The top `eqm_top`: SIGNOFF PASS with the run recorded (run
-  2026-12-27-top-clock-layers, commit 228bcdc), on the fourth layout after
-  the two-round ECO and the clock-layer ECO, and its hand-off views (`make
-  top-views`). Its own `make scan-shift`, `make cells-and-area` and `make
-  four-state` pass on the final layouts.
 - The project's own checks (`scripts/`), each seen to fail on its bad case.
 - Pin orders of both levels (`doc/pins`), written from the partition's
   signed-off database and the top's floorplan.
 
 Open:
 
+- The top `eqm_top` on the RTL of commit f28a962: no layout yet. Its
+  last layout, of the RTL before that commit, was SIGNOFF PASS with the
+  run recorded (run 2026-12-27-top-clock-layers, flow at commit 228bcdc,
+  fourth layout after the two-round ECO and the clock-layer ECO), with
+  hand-off views, and its own `make scan-shift`, `make cells-and-area`
+  and `make four-state` passed on it. The whole top flow must run again
+  (about 10 hours from synthesis to sign-off on that layout's figures),
+  then `signoff run --record`, the own checks and `make top-views`. The
+  items below are that layout's.
 - `clk_core` skew through the hierarchy on the signed-off top: 100.1 ps at
   SS against 100 ps (`make clock-tree`), from the top's register
   `g_link[5].u_gnt_edge.skid_data[7]` to `u_link2/u_credit.sat_balance[358]`.
