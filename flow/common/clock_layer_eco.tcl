@@ -465,10 +465,14 @@ if {$pass eq "repair"} {
 
   # Take from each marker the trunk net that passes by
   # Of two trunk nets in one marker, the one whose nearest pin lies farther
-  # from it is routed again and the other keeps its wire. A net with its pin
-  # at the marker has only the few tracks beside that pin for its via stack,
-  # and routed again there among the other's fixed wire it ended on a short
-  # with it in every round.
+  # from it is routed again in even rounds and the other keeps its wire. A
+  # net with its pin at the marker has only the few tracks beside that pin
+  # for its via stack, and routed again there among the other's fixed wire
+  # it ended on a short with it in every round. Odd rounds take the nearer
+  # net instead: from a clean build, u_credit's trunk net _21172_, routed
+  # again in rounds 4 to 9 round the fixed wire of _21174_, kept one short
+  # with it on M5 every time.
+  set nearer [expr {$group % 2}]
   foreach marker [link_report_markers $::env(REPORTS_DIR)/5_clock_check_drc.rpt] {
     lassign $marker sources box layer_name
     set names {}
@@ -492,7 +496,7 @@ if {$pass eq "repair"} {
     }
     if {[llength $names] > 1 && [llength $box] == 4} {
       lassign $box mx0 my0 mx1 my1
-      set farthest -1
+      set chosen -1
       foreach name [lsort -unique $names] {
         set nearest ""
         foreach pin_box [dict get $pin_boxes $name] {
@@ -502,8 +506,8 @@ if {$pass eq "repair"} {
             set nearest $distance
           }
         }
-        if {$nearest > $farthest} {
-          set farthest $nearest
+        if {$chosen < 0 || ($nearer ? $nearest < $chosen : $nearest > $chosen)} {
+          set chosen $nearest
           set names [list $name]
         }
       }
