@@ -29,9 +29,10 @@ the RTL before that change.
 
 The partition `eqm_link` is SIGNOFF PASS with 28 checks (run
 2026-12-26-link-clock-layers, flow at commit 1347769), and its clock-layer
-rule reads 0 after the clock-layer ECO in `make link-eco`. The top
-`eqm_top`, with its eight partitions merged, is SIGNOFF PASS with 29 checks
-and its figures recorded in `runs/signoff.csv` (run
+rule reads 0 after the clock-layer ECO in `make link-eco`; the committed
+flow does not yet make that database again (see the open list). The top
+`eqm_top`, with its eight partitions merged, was SIGNOFF PASS with 29
+checks on the RTL before commit f28a962, with its figures recorded in `runs/signoff.csv` (run
 2026-12-27-top-clock-layers, flow at commit 228bcdc): setup +2.0 ps at SS,
 hold +4.7 ps at FF, routing, LVS and DRC clean, IR 1.58% at the bumps,
 clock pin slew 53.9 ps, port-register skew 35.6 ps. It was closed on the
@@ -181,15 +182,23 @@ Closed:
 - Testbenches of both levels, written from the specification, with resets
   from a random start state at their minimum lengths; both pass the mutant
   bars and 90% coverage with no exclusion.
-- The partition `eqm_link`: SIGNOFF PASS with the run recorded (run
-  2026-12-26-link-clock-layers, commit 1347769), and its hand-off views
-  (`make link-views`).
 - The project's own checks (`scripts/`), each seen to fail on its bad case.
 - Pin orders of both levels (`doc/pins`), written from the partition's
   signed-off database and the top's floorplan.
 
 Open:
 
+- The partition `eqm_link` from the committed flow. Its SIGNOFF PASS
+  (run 2026-12-26-link-clock-layers, commit 1347769) is of a database
+  that clock-tree inputs older than the committed ones built, which the
+  flow no longer makes. Built from an empty build folder (run
+  2026-12-28-link-rebuild, flow 8021034), the partition repeats itself
+  through the timing repair, and the clock-layer ECO stepped over every
+  DRT-1231 stop and took the rule from 1,010 shapes to 0, but its verify
+  pass found one short between two trunk nets and failed the stage after
+  3 h 31 min. Commit 5c2ef0b changes the repair rounds for that case; it
+  has not run yet. Then: `make link-views`, `signoff run --record`, and
+  the top on the new views.
 - The top `eqm_top` on the RTL of commit f28a962: no layout yet. Its
   last layout, of the RTL before that commit, was SIGNOFF PASS with the
   run recorded (run 2026-12-27-top-clock-layers, flow at commit 228bcdc,
@@ -272,17 +281,12 @@ Open:
   its walk that tells trunk nets from leaf nets, which is top-level code
   there.
 - `make signoff` has run to its verdict lines on a build that already held
-  both layouts, not yet to its end from a clean checkout. A run from a
-  clean clone of commit 55d319f (CPUs 10 to 14, empty `HOME`) stopped in
-  the partition after 2 h 8 min: the partition's databases match the
-  signed-off ones through detailed placement but not from the clock tree
-  on (the scan restitch after the tree read 13,441 um of flop-to-flop
-  length before its work, against 14,668 um in the log of the signed-off
-  build, written before the stages were hashed by content), and the
-  partition's clock-layer ECO then stopped on DRT-1231 at a scan-enable
-  pin (`u_credit.sat_balance[387]`) in its first trunk pass, since that
-  script, unlike the top's, does not step over such a stop. Every later
-  step failed for want of the partition's views.
+  both layouts, not yet to its end from a clean checkout. From an empty
+  build folder the partition takes about 4 h 30 min to its clock-layer
+  ECO's end (33 minutes to the detailed route, 3 h 31 min in the
+  clock-layer ECO, whose repair rounds 4 to 9 each routed the same net
+  again), and the top about 10 hours more, so a clean `make signoff`
+  spans more than one working day of this machine.
 - Scan chains: the top's stitching leaves the RTL's tie on a dangling net
   named after `scan_out[0]` to `[3]`. The flow removes such ties before
   global routing (structure passes and every chain shifts through on the
