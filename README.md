@@ -305,3 +305,9 @@ Open:
 - The partition's IR drop is 0.996% of its 1.0% share, with the worst point
   at a clock buffer in the channel between the credit RAMs.
 
+- The AHB slave's request waits for `reset_n` only in the case where the
+  reset synchronizer loses an edge to metastability, which simulation never
+  shows, so the bench would not see that term removed.
+- The repair rounds of the partition's clock-layer ECO go on to round 9
+  while one net fails in the same way each round, about 13 minutes a round
+  (run 2026-12-28-link-rebuild).
