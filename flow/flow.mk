@@ -145,16 +145,17 @@ $(LINK_RESULTS)/5_route.odb: $(LINK_STAMPS)/route.hash $(LINK_RESULTS)/5_1_grt.o
 # copy of it, each pass in a session of its own, and writes 6_1_fill.odb.
 # The two are kept apart so that a change to the clock layer ECO does not
 # run the timing repair again. Every clock pass rewrites 6_1_fill.odb in
-# place, so a failed pass removes it to keep make from taking a half-done
-# database as up to date. The trunk repair rounds stop at the first one that
-# finds nothing to route, after ten at most. Both run at a fixed thread
+# place, so a failed pass moves it to 6_1_fill.failed.odb, for probes, to
+# keep make from taking a half-done database as up to date. The trunk
+# repair rounds stop at the first one that finds nothing to route, after
+# ten at most. Both run at a fixed thread
 # count, so that they repeat exactly whichever CPUs they get; at four
 # threads the timing repair's detailed router peaks near 10 GB and each
 # clock pass near 8 GB.
 LINK_ECO_THREADS ?= 4
 LINK_ECO_ORFS = $(LINK_ORFS) NUM_CORES=$(LINK_ECO_THREADS)
 LINK_CLOCK_ECO = $(LINK_ECO_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/clock_layer_eco.tcl
-LINK_ECO_UNDO = || { rm -f $@; exit 1; }
+LINK_ECO_UNDO = || { mv -f $@ $(basename $@).failed.odb; exit 1; }
 $(LINK_RESULTS)/5_4_eco.odb: $(LINK_STAMPS)/eco.hash $(LINK_RESULTS)/5_route.odb
 	@echo "link: repair and clean-up on the routed database at $(LINK_ECO_THREADS) threads"
 	@rm -f $(LINK_RESULTS)/5_4_eco.* $(LINK_RESULTS)/6_*
