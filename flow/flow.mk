@@ -147,14 +147,21 @@ $(LINK_RESULTS)/5_route.odb: $(LINK_STAMPS)/route.hash $(LINK_RESULTS)/5_1_grt.o
 # run the timing repair again. Every clock pass rewrites 6_1_fill.odb in
 # place, so a failed pass moves it to 6_1_fill.failed.odb, for probes, to
 # keep make from taking a half-done database as up to date. The trunk
-# repair rounds stop at the first one that finds nothing to route, after
-# ten at most. Both run at a fixed thread
-# count, so that they repeat exactly whichever CPUs they get; at four
+# repair rounds stop at the first one that finds nothing to route, or that
+# repeats the round two before it, after ten at most. Both run at a fixed
+# thread count, so that they repeat exactly whichever CPUs they get; at four
 # threads the timing repair's detailed router peaks near 10 GB and each
 # clock pass near 8 GB.
 LINK_ECO_THREADS ?= 4
 LINK_ECO_ORFS = $(LINK_ORFS) NUM_CORES=$(LINK_ECO_THREADS)
 LINK_CLOCK_ECO = $(LINK_ECO_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/clock_layer_eco.tcl
+# What a repair round started from and did: the check's marker count, the
+# nets it took and the markers it ended with. The rounds alternate between
+# two choices of net, so a round that matches the one two before it would
+# repeat the same pair of rounds to the end.
+link_round_state = cat $(LINK_LOGS)/5_7_clock_check_$(1).log $(LINK_LOGS)/5_7_clock_repair_$(1).log | \
+  grep -e "router markers" -e "of them in repair round" -e "routed with" | \
+  sed -e "s/repair round [0-9]*/repair round/" -e "s/repair_[0-9]*/repair/"
 LINK_ECO_UNDO = || { mv -f $@ $(basename $@).failed.odb; exit 1; }
 $(LINK_RESULTS)/5_4_eco.odb: $(LINK_STAMPS)/eco.hash $(LINK_RESULTS)/5_route.odb
 	@echo "link: repair and clean-up on the routed database at $(LINK_ECO_THREADS) threads"
@@ -182,6 +189,9 @@ $(LINK_RESULTS)/6_1_fill.odb: $(LINK_STAMPS)/clock_eco.hash $(LINK_RESULTS)/5_4_
 	  $(LINK_CLOCK_ECO) RUN_LOG_NAME_STEM=5_7_clock_repair_$$round LINK_CLOCK_ECO_PASS=repair \
 	    LINK_CLOCK_ECO_GROUP=$$round || { rm -f $@; exit 1; }; \
 	  if grep -q ", 0 of them in repair round" $(LINK_LOGS)/5_7_clock_repair_$$round.log; then break; fi; \
+	  if [ $$round -ge 2 ] && [ "$$($(call link_round_state,$$round))" = "$$($(call link_round_state,$$((round - 2))))" ]; then \
+	    echo "link: repair round $$round repeats round $$((round - 2)), the repair rounds stop"; break; \
+	  fi; \
 	done
 	@echo "link: clock layer ECO, check and clean-up"
 	$(LINK_CLOCK_ECO) RUN_LOG_NAME_STEM=5_8_clock_check LINK_CLOCK_ECO_PASS=check $(LINK_ECO_UNDO)
