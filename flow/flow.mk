@@ -174,7 +174,7 @@ $(LINK_RESULTS)/5_4_eco.odb: $(LINK_STAMPS)/eco.hash $(LINK_RESULTS)/5_route.odb
 
 $(LINK_RESULTS)/6_1_fill.odb: $(LINK_STAMPS)/clock_eco.hash $(LINK_RESULTS)/5_4_eco.odb
 	@echo "link: clock layer ECO at $(LINK_ECO_THREADS) threads, leaf nets"
-	@rm -f $(LINK_RESULTS)/6_* $(LINK_WORK)/reports/asap7/eqm_link/base/5_clock_*
+	@rm -f $(LINK_RESULTS)/6_* $(LINK_WORK)/reports/asap7/eqm_link/base/5_clock_* $(LINK_LOGS)/5_[5-9]_clock_*
 	cp $(LINK_RESULTS)/5_4_eco.sdc $(LINK_RESULTS)/6_1_fill.sdc
 	cp $(LINK_RESULTS)/5_4_eco.odb $@
 	$(LINK_CLOCK_ECO) RUN_LOG_NAME_STEM=5_5_clock_leaf LINK_CLOCK_ECO_PASS=leaf $(LINK_ECO_UNDO)
