@@ -24,13 +24,16 @@ therefore no longer matches the design; the block is not signed off.**
 The AHB slave now holds a core write until its own `hclk` reset could have
 been seen (commit f28a962), so that a write cut by `hresetn` keeps
 the old value or takes the written one. The top needs a new layout of the
-whole flow and a new `signoff run`. The layout figures below are those of
-the RTL before that change.
+whole flow and a new `signoff run`; the partition's views that the top's
+flow reads were written again in run 2026-12-28-link-clock-eco. The top's
+layout figures below are those of the RTL before that change.
 
-The partition `eqm_link` is SIGNOFF PASS with 28 checks (run
-2026-12-26-link-clock-layers, flow at commit 1347769), and its clock-layer
-rule reads 0 after the clock-layer ECO in `make link-eco`; the committed
-flow does not yet make that database again (see the open list). The top
+The partition `eqm_link` is SIGNOFF PASS with 28 checks on a database that
+the committed flow built from an empty build folder (runs
+2026-12-28-link-rebuild and 2026-12-28-link-clock-eco, flow at commit
+d7283b8), with its figures recorded in `runs/signoff.csv`, and its
+clock-layer rule reads 0 after the clock-layer ECO in `make link-eco`. The
+top
 `eqm_top`, with its eight partitions merged, was SIGNOFF PASS with 29
 checks on the RTL before commit f28a962, with its figures recorded in `runs/signoff.csv` (run
 2026-12-27-top-clock-layers, flow at commit 228bcdc): setup +2.0 ps at SS,
@@ -75,19 +78,19 @@ checkout. The figures below come from the runs named beside them
 | coverage, lines and branches | 90% | partition 98.97%, 98.85% (2026-12-25-mutants); top 99.48%, 99.55% | 2026-12-25-release-pipeline |
 | `eqm_link` outline | at most 15,720 um2 | 143.586 x 109.35 um, 15,701 um2 | 2026-12-25-link-route |
 | `eqm_link` starting utilization | 53% | 53.17% | `make cells-and-area` on 2026-12-25-link-route |
-| `eqm_link` setup at SS with 5% OCV, routed (signoff) | slack 0 | +15.0 ps | 2026-12-26-link-clock-layers |
-| `eqm_link` hold at FF, routed (signoff) | slack 0 | +4.8 ps | 2026-12-26-link-clock-layers |
-| `eqm_link` static IR drop (signoff ir) | 1.0% per rail (partition share of 3%) | VDD 0.974%, VSS 0.996% | 2026-12-26-link-clock-layers |
-| `eqm_link` clock pin slew at TT (signoff clocks) | 60 ps | 46.9 ps, 0 of 3,750 pins over | 2026-12-26-link-clock-layers |
-| `eqm_link` routing and LVS | clean | clean: 0 router markers, opens or shorts | 2026-12-26-link-clock-layers |
-| `clk_core` skew, `eqm_link` alone (signoff) | 100 ps through the hierarchy | 73.1 ps (71.4 ps before the clock-layer ECO) | 2026-12-26-link-clock-layers |
+| `eqm_link` setup at SS with 5% OCV, routed (signoff) | slack 0 | +3.8 ps | 2026-12-28-link-clock-eco |
+| `eqm_link` hold at FF, routed (signoff) | slack 0 | +3.4 ps | 2026-12-28-link-clock-eco |
+| `eqm_link` static IR drop (signoff ir) | 1.0% per rail (partition share of 3%) | VDD 0.97%, VSS 0.996% | 2026-12-28-link-clock-eco |
+| `eqm_link` clock pin slew at TT (signoff clocks) | 60 ps | 47.4 ps | 2026-12-28-link-clock-eco |
+| `eqm_link` routing and LVS | clean | clean: 0 router markers, opens or shorts | 2026-12-28-link-clock-eco |
+| `clk_core` skew, `eqm_link` alone (signoff) | 100 ps through the hierarchy | 73.7 ps | 2026-12-28-link-clock-eco |
 | `clk_core` insertion delay, `eqm_link` alone | 600 ps through the hierarchy | at most 332 ps at SS | 2026-12-25-link-route |
 | `clk_core` skew and insertion through the hierarchy, flow estimate at the top's clock tree (late arrivals, SS, placement parasitics) | 100 ps, 600 ps | spread 95.7 ps, largest 605.3 ps; top registers alone 526.1 to 593.1 ps (504.8 to 599.2 on the second layout) | 2026-12-26-top-balanced-tree |
 | `clk_core` skew at the port registers (signoff clocks) | 55.6 ps | fourth layout, commit 228bcdc: 35.6 ps at SS (third layout after its ECO: 44.1 ps) | 2026-12-27-top-clock-layers |
 | `clk_core` skew and insertion through the hierarchy (`make clock-tree`, routed top) | 100 ps, 600 ps | fourth layout after the ECO and clock-layer ECO of commit 228bcdc: skew 100.1 ps SS (fails by 0.1 ps), insertion 541.8 ps SS; TT and FF pass (after the ECO of 0fdb660: 99.8 ps SS, 74.7 TT, 66.1 FF, 541.5 ps; third layout after its ECO: 110.8 ps) | 2026-12-27-top-clock-layers |
 | flat timing, both levels (`make flat-timing` checks, from the `make clock-tree` sessions, routed top, boundary nets joined) | slack 0 at SS and FF, both modes | fourth layout after the ECO and clock-layer ECO of commit 228bcdc: setup -0.5 ps at SS on one port path (`crd7_valid` to a top clock gate), hold +4.4 ps at FF (after the ECO of 0fdb660: -15.6 ps on 19 endpoints, 18 of them the reset paths into `u_link7`); every loaded net has parasitics | 2026-12-27-top-clock-layers |
 | SLVT share | at most 35% of cells | 7.75% of the block's cells (19,226 of 248,053) on the signed-off layouts (8.04% on the second routed top) | `make cells-and-area` on 2026-12-27-top-clock-layers |
-| manufacturability, clock layers, partition | 0 | 0 (1,041 before the clock-layer ECO) | 2026-12-26-link-clock-layers, `make manufacturability` in 2026-12-26-top-routed |
+| manufacturability, clock layers, partition | 0 | 0 (1,049 before the clock-layer ECO), read by the ECO's verify pass | 2026-12-28-link-clock-eco; `make manufacturability` last ran in 2026-12-26-top-routed |
 | manufacturability, padding | 0 | 0 in the partition and in the routed top | 2026-12-26-top-balanced-tree |
 | manufacturability, reserved M7 tracks | 0 | 0 in the partition (no M7) and in the routed top (367,251 M7, V6 and V7 shapes) | 2026-12-26-top-balanced-tree |
 | manufacturability, clock layers, top | 0 | 35 on the fourth layout after the clock-layer ECO of commit 228bcdc, all trunk, on 12 nets (177 after the ECO alone: 112 trunk, 65 leaf; 1,829 on the third layout after its ECO) | 2026-12-27-top-clock-layers |
@@ -102,7 +105,7 @@ checkout. The figures below come from the runs named beside them
 | top ECO stage (`make top-eco2`, `make top-eco`) on the routed top | clean | fourth layout, commit 228bcdc: round 1 3,792 nets routed again in 20 minutes with its extraction, round 2 339 nets in 24 minutes, clock-layer ECO 61 clock nets in 70 minutes; 0 router markers after each, 30.8 GB at the peak at 12 threads (ECO of c039ac6 in one round: 0 markers, 52 minutes) | 2026-12-27-top-clock-layers |
 | top static IR drop at the floorplan, partition abstract and 58.9 mW per partition (estimate) | 2.0% per rail (top share of 3%) | VDD 1.27%, VSS 1.23% | 2026-12-25-top-ir-partition |
 | top static IR drop at the bumps (signoff ir, partitions at their own run's power) | 2.0% per rail | fourth layout, commit 228bcdc: 1.58% worst, 11.0 mV (the same after the ECOs of 0fdb660, 08afa8a and 925a183; 0.42%, 0.70% on the third layout before its ECO) | 2026-12-27-top-clock-layers |
-| `signoff run` of `eqm_link` | SIGNOFF PASS | SIGNOFF PASS, 28 checks, recorded in `runs/signoff.csv` | 2026-12-26-link-clock-layers |
+| `signoff run` of `eqm_link` | SIGNOFF PASS | SIGNOFF PASS, 28 checks, recorded in `runs/signoff.csv` | 2026-12-28-link-clock-eco |
 | top setup and hold, routed (signoff slack) | slack 0 | fourth layout, commit 228bcdc: setup +2.0 ps at SS, hold +4.7 ps at FF, every corner and both modes passing (after the ECO of 0fdb660: +1.7 ps, +5.7 ps; after the first round alone, ECO of c039ac6: -13.8 ps on 18 of 16,481 endpoints) | 2026-12-27-top-clock-layers |
 | top clock pin slew at TT (signoff clocks) | 60 ps | fourth layout, commit 228bcdc: 53.9 ps, the clocks check clean; port-register skew 35.6 ps (after the ECO of 337cb86: 81.2 ps on 2 of 7,490 pins) | 2026-12-27-top-clock-layers |
 | top slew at SS (signoff electrical) | 320 ps | fourth layout, commit 228bcdc: no pin over; capacitance passes (after the first round alone, ECO of c039ac6: 29 pins over, worst 557.2 ps) | 2026-12-27-top-clock-layers |
@@ -186,88 +189,12 @@ Closed:
 - The project's own checks (`scripts/`), each seen to fail on its bad case.
 - Pin orders of both levels (`doc/pins`), written from the partition's
   signed-off database and the top's floorplan.
+- The partition `eqm_link`, built by the committed flow from an empty build
+  folder to SIGNOFF PASS (runs 2026-12-28-link-rebuild and
+  2026-12-28-link-clock-eco).
 
 Open:
 
-- The partition `eqm_link` from the committed flow. Its SIGNOFF PASS
-  (run 2026-12-26-link-clock-layers, commit 1347769) is of a database
-  that clock-tree inputs older than the committed ones built, which the
-  flow no longer makes. Built from an empty build folder (run
-  2026-12-28-link-rebuild, flow 8021034), the partition repeats itself
-  through the timing repair, and the clock-layer ECO stepped over every
-  DRT-1231 stop and took the rule from 1,010 shapes to 0, but its verify
-  pass found one short between two trunk nets and failed the stage after
-  3 h 31 min. Commit 5c2ef0b changes the repair rounds for that case; it
-  has not run yet. Then: `make link-views`, `signoff run --record`, and
-  the top on the new views.
-- The top `eqm_top` on the RTL of commit f28a962: no layout yet. Its
-  last layout, of the RTL before that commit, was SIGNOFF PASS with the
-  run recorded (run 2026-12-27-top-clock-layers, flow at commit 228bcdc,
-  fourth layout after the two-round ECO and the clock-layer ECO), with
-  hand-off views, and its own `make scan-shift`, `make cells-and-area`
-  and `make four-state` passed on it. The whole top flow must run again
-  (about 10 hours from synthesis to sign-off on that layout's figures),
-  then `signoff run --record`, the own checks and `make top-views`. The
-  items below are that layout's.
-- `clk_core` skew through the hierarchy on the signed-off top: 100.1 ps at
-  SS against 100 ps (`make clock-tree`), from the top's register
-  `g_link[5].u_gnt_edge.skid_data[7]` to `u_link2/u_credit.sat_balance[358]`.
-  The ECO's first round balances the clock on the routed parasitics, and
-  the clock-layer ECO then routed 61 clock nets again (99.8 ps before it).
-  A trial (commit 245729c, taken back at 5a8732c) gave the earliest
-  clock-gate leaves a delay buffer each: skew 95.0 ps, but sign-off setup
-  -21.5 ps on the port path `gnt4_ready` into clock gate `_54633__clone1`
-  and flat setup -40.2 ps (run 2026-12-27-top-clock-layers).
-- Flat timing over both levels on the signed-off top: setup -0.5 ps at SS
-  on one endpoint, the port path from the input `crd7_valid` through two
-  hold buffers to the enable of the top's clock gate `_54689__clone1`.
-  Hold passes (+4.4 ps at FF). The reset paths into `u_link7` (-15.6 ps
-  before) pass since the ECO sizes up slow drivers of partition pins with
-  little slack: the partitions' timing views have no index on an input's
-  transition, so the top's timing does not see such a slew.
-- Port budgets are counted from the mean clock arrival at the level's
-  registers (the sign-off's `at_mean_arrival`). The top's sign-off, with
-  the partitions seen through their timing views, reads that mean at
-  476.2 ps at SS on the signed-off layout; the flat check, which counts the
-  partitions' registers too, reads 531.4 ps. The two checks judge port
-  paths against different references, and the flat check's only miss is
-  such a path.
-- The ECO's second round leaves the clock, the detours, buffer removal
-  and gate cloning to the first: its clock-slew step resized routed leaf
-  drivers whose nets the resizer then timed on estimates, the removal
-  stopped on GRT-0703 on the first round's global route, and the
-  estimator's own command (`est::estimate_parasitic_net`) stops the
-  session with a segmentation fault on any net with a port or partition
-  pin. The second round's port-buffer step therefore leaves both nets of a
-  moved buffer on their routed parasitics until the reroute.
-- Clock wires that the pre-route fixed are not checked by the router:
-  after the ECO of 925a183, three of four shorts and three corner-spacing
-  breaks were such wires against cells or nets that the ECO changed. The
-  ECO of 337cb86 frees them for its reroute, which cleared the routing and
-  LVS checks but let the router move them with no layer bound.
-- The clock-layer rule at the top: 35 shapes on the signed-off layout, all
-  trunk, on 12 nets (177 after the ECO alone). The clock-layer ECO (`make
-  top-eco`) routes each breaking net again with the other nets' wires
-  fixed, the leaf nets under blockages on M5 to M7 and the trunk nets with
-  M2 to M4 blocked round their pins' windows; a pass that leaves router
-  markers is dropped whole. The 12 nets left have via stacks that do not
-  fit in their windows among the other nets' wires. Clearing the signal
-  wires out of those windows before the trunk pass and routing them after
-  it would give the stacks room.
-- Repair steps of the router at offsets -10, 0 and -5 stop on DRT-1231 at
-  three flop pins of the release box (`u_release.pending[2][295]` SE,
-  `u_release.pending[0][462]` SI, `g_link[4].u_drain_west.out_data[25]` D)
-  in the ECO's second round and in every pass of the clock-layer ECO,
-  about 12 minutes of lost work a pass. Started at -2, -7 and -12 in the
-  trial of commit 245729c, no step stopped.
-- The detailed route of the fourth layout took 4 h 21 min and ended at
-  149 markers, its last passes slower while the markers barely moved; the
-  trunk passes of the clock pre-route stall for about 13 minutes each on
-  20-odd markers.
-- The global route's timing repair swapped 15 clock-tree buffers to SLVT on
-  the third layout. From the fourth layout the tree's buffers (1,666) are
-  held through that repair; clock gates are not, because a held gate
-  stopped the repair on its scan-enable pin (RSZ-3006).
 - `flow/eqm_top/eco.tcl` repeats about 25 lines of the partition's
   `route_eco.tcl` (the record of the cells before the ECO and the nets in
   the router's markers), and since commit 925a183 the box subtraction of
@@ -283,11 +210,11 @@ Open:
   there.
 - `make signoff` has run to its verdict lines on a build that already held
   both layouts, not yet to its end from a clean checkout. From an empty
-  build folder the partition takes about 4 h 30 min to its clock-layer
-  ECO's end (33 minutes to the detailed route, 3 h 31 min in the
-  clock-layer ECO, whose repair rounds 4 to 9 each routed the same net
-  again), and the top about 10 hours more, so a clean `make signoff`
-  spans more than one working day of this machine.
+  build folder the partition takes about 2 h 40 min to its clock-layer
+  ECO's end (33 minutes to the detailed route, 16 minutes of timing
+  repair, 1 h 49 min in the clock-layer ECO; runs 2026-12-28-link-rebuild
+  and 2026-12-28-link-clock-eco), and the top about 10 hours more, so a
+  clean `make signoff` spans more than one working day of this machine.
 - Scan chains: the top's stitching leaves the RTL's tie on a dangling net
   named after `scan_out[0]` to `[3]`. The flow removes such ties before
   global routing (structure passes and every chain shifts through on the
@@ -309,6 +236,8 @@ Open:
 - The AHB slave's request waits for `reset_n` only in the case where the
   reset synchronizer loses an edge to metastability, which simulation never
   shows, so the bench would not see that term removed.
-- The repair rounds of the partition's clock-layer ECO go on to round 9
-  while one net fails in the same way each round, about 13 minutes a round
-  (run 2026-12-28-link-rebuild).
+- The partition's clock-layer ECO stops its repair rounds when a round
+  repeats the one two before it (commit d7283b8). That stop was checked
+  only on the logs of run 2026-12-28-link-rebuild, where it finds round 6
+  equal to round 4; no run has reached it yet. The partition's setup slack
+  is +3.8 ps after this ECO (+15.0 ps on the earlier database).
