@@ -102,10 +102,12 @@ $(TOP_STAMPS)/final.hash: $(TOP_STAMPS)/clock_eco.hash top-hash-force
 $(TOP_STAMPS)/ir.hash: $(TOP_STAMPS)/floorplan.hash top-hash-force
 	$(call top_hash,$@,$(TOP_IR_INPUTS))
 
-# stand-in abstract of the partition
-$(TOP_WORK)/standin/eqm_link.lef: $(FLOW_ROOT)/flow/eqm_top/standin_lef.tcl
+# stand-in abstract of the partition, rewritten only when its content
+# changes, so that a new checkout's dates alone redo no synthesis
+$(TOP_WORK)/standin/eqm_link.lef: top-hash-force
 	@mkdir -p $(dir $@)
-	tclsh $< $@
+	@tclsh $(FLOW_ROOT)/flow/eqm_top/standin_lef.tcl $@.new > /dev/null
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "top: stand-in abstract changed"; fi
 
 # Stages, each saving its database
 $(TOP_RESULTS)/1_synth.v: $(TOP_STAMPS)/synth.hash $(TOP_WORK)/standin/eqm_link.lef
