@@ -46,8 +46,8 @@ is low, and for address phases at the first two or three ``hclk`` edges after
 it rises, the AHB slave shows ``ahb_hreadyout`` high and completes any
 transfer with OKAY and no effect. Start no AHB transfer to the block before
 the fourth ``hclk`` edge after ``hresetn`` rises. The first access to a core
-register after an ``hclk`` reset takes up to 16 ``hclk`` cycles, since it
-waits while the handshake is released.
+register after an ``hclk`` reset takes up to 25 ``hclk`` cycles counting its
+data phase (24 wait states), since it waits while the handshake is released.
 
 Start-up sequence
 -----------------

@@ -491,6 +491,37 @@ its credit slot, so the limit of 60 ``hclk`` cycles per access has a wide
 margin. This is a plan figure, measured by the ``registers`` run of the top
 testbench.
 
+The first core access after an ``hclk`` reset waits until the handshake is
+released. Each step of the release is a crossing, and the receiving side acts
+on a change at most three of its own periods after it: two synchronizer flops
+and the register that reacts, with one edge lost to metastability only when
+the change falls just before that edge. With H for the ``hclk`` period
+(2.5 ns) and C for the ``clk_core`` period (1.11 ns), the longest case is an
+``hresetn`` of the minimum 4 cycles that falls so that the slave still issues
+its request at the edge where its synchronized reset goes low, and the request
+toggle then reads 1. From that edge:
+
+- the core side takes the request (3 C), serves it (a ``BALANCE`` or
+  ``LIMIT`` access is acknowledged 10 or 11 C after it is taken, and one
+  frame later under traffic: 13 C), and echoes the hold in the next cycle
+  (1 C);
+- the slave clears the toggle (3 H), the core side answers that change with
+  an error (3 C), the slave releases the hold (3 H), the core side clears its
+  echo (3 C), and the slave issues the new request (3 H);
+- the new access itself then takes 3 C, 13 C and 3 H to its response.
+
+That is 12 H + 39 C, or 73.3 ns. ``hresetn`` fell no more than 2 H before that
+edge and stays low for 4 H, and the first transfer comes at the fourth edge
+after it rises, so its address phase comes at least 5 H after that edge. Its
+response therefore comes at most 7 H + 39 C = 60.8 ns after its address
+phase: 24 wait states, and 25 ``hclk`` cycles counting the data phase (22
+wait states without traffic). With the toggle at 0 after the reset, the
+clear and its answer fall away, and with no request at the reset, so does
+its service. A longer reset lets the
+release go on while the slave is in reset, and only the hold release waits
+for the slave's reset to end, so the access waits less. Every case stays
+within the limit of 60 ``hclk`` cycles.
+
 Resets
 ------
 
@@ -566,8 +597,8 @@ completed by the core side and its result is dropped. A core write cut in its
 first data cycle never leaves the slave and keeps the old value. After the reset the
 slave holds the handshake, the core side answers any request still pending
 with an error that the slave ignores, and the handshake is released. The first
-core access after an ``hclk`` reset therefore waits about 12 more ``hclk``
-cycles.
+core access after an ``hclk`` reset waits for that release; the register
+access path derives how long it takes.
 
 AHB access around a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -74,7 +74,7 @@ checkout. The figures below come from the runs named beside them
 | credit return at `crd<i>` to queue eligible | 8 cycles | 7 (assertion bound to the top bench at 8) | `make latency-cases` |
 | `crd<i>` transfer to the first edge at which the descriptor can transfer at `deq<j>`, asserted by the top bench | 15 cycles | 12 | `make bench-top`, run test=latency |
 | `enq<i>` transfer to the first edge at which the descriptor can transfer at `deq<i>`, empty queue | 18 cycles | 14 | `make bench-top`, run test=latency |
-| AHB access to a core register | 60 `hclk` cycles | 14; 16 for the first access after an `hclk` reset | `make bench-top`, runs test=registers and test=ahb_reset |
+| AHB access to a core register | 60 `hclk` cycles | 14; up to 25 for the first access after an `hclk` reset (a bound derived in the plan's register access path, not measured) | `make bench-top`, runs test=registers and test=ahb_reset |
 | `eqm_link` cells, first synthesis | about 22,000 | 22,307 at `MODULES` 12 | 2026-12-25-link-route |
 | `eqm_top` own cells, synthesis | about 15,000 (plan corrected to 35,000) | 33,111 with the two-cycle release drain (36,606 before) | 2026-12-25-release-pipeline |
 | mutants, partition bench | 26 of 30, 14 of 20 in control logic | 28 of 30, 19 of 20 | 2026-12-25-mutants |
