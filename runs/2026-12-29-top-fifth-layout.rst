@@ -1,5 +1,5 @@
-Top: fifth layout, floorplan to global route (in progress)
-==========================================================
+Top: fifth layout, floorplan to final database (in progress)
+==============================================================
 
 The top's RTL changed at commit f28a962 (the AHB slave holds a core write
 until its own ``hclk`` reset could have been seen), so the signed-off
@@ -47,12 +47,49 @@ the clock-layer ECO after the two ECO rounds, which on the fourth layout
 left 35 (listed in the pending rows). The global route's 8 setup misses go
 to the ECO stage; their paths were not read in this run.
 
+Detailed route, ECO rounds and clock-layer ECO
+----------------------------------------------
+
+A new checkout's newer date of ``standin_lef.tcl`` made ``make top-route``
+redo the top's synthesis first (the stand-in LEF was remade by date, and
+synthesis by the LEF's date). The run was stopped, commit 2e9a3ed made the
+stand-in LEF follow its content, and synthesis was run once more alone.
+Its netlist matched the one that the fifth layout's floorplan holds: every
+instance of the new ``1_synth.odb`` but one tie cell (which the floorplan
+splits) has the same name and cell in ``2_floorplan.odb``, the only other
+change being the 7,509 scan swaps. The synthesis files were then dated
+back to before the floorplan, so that make took the later stages as they
+were. Then, on the flow of commit 2e9a3ed:
+
+``make top-route TOP_CPUS=0-11`` from 07:42, 12 threads: router markers
+after passes 0 to 11 were 33,641; 7,583; 6,057; 1,912; 851; 626; 457; 312;
+268; 232; 225 and 195. It ended at 10:55 (3 h 13 min).
+
+``make top-final TOP_CPUS=0-13`` right after (both ECO rounds, the
+clock-layer ECO and the final stage), figures of the stages' logs (late
+at slow, early at fast, the flow's extraction of the routed database):
+
+- ECO round 1 (until 11:20): before it, setup -85.0 ps (TNS -418.4 ps) and
+  hold +3.9 ps; 338 buffers on long routed wires; repair to setup -32.9 ps
+  and hold +10.0 ps on estimates for changed nets (17 hold buffers); 6,451
+  router markers after the first step, 0 after step 5.
+- ECO round 2 (until 11:42): the first round's result extracted reads
+  setup -24.6 ps (TNS -69.5 ps) and hold +7.3 ps; 20 buffers on long routed
+  wires; after repair the estimates show no setup miss, hold +10.0 ps (35
+  hold buffers); 1,438 markers after the first step, 0 after step 2. The
+  reroute's own slack was not read by extraction in this run.
+- Clock-layer ECO (until 13:05): before it, 135 trunk shapes and 119 leaf
+  shapes over the clock-layer rule. The leaf pass routed 20 nets with 7
+  markers and was not kept, so the 119 leaf shapes stay (the fourth layout
+  had 0 leaf shapes after its ECO). Trunk rounds 0 to 5 left 54 trunk
+  shapes (rounds 0 and 1 not kept, with 49 and 5 markers).
+- Final stage: database, SPEF and GDS with the partition's GDS merged, at
+  13:07.
+
 Not yet run
 -----------
 
-The detailed route (``make top-route TOP_CPUS=0-11``, about 3 h at 12
-threads on the fourth layout's pass times up to pass 11) started at 03:08
-and cannot end within this working day; nothing of it is recorded here.
-Also not run: both ECO rounds, the clock-layer
-ECO, the final stage, ``signoff run`` of the top, the project's own checks
-and ``make top-views``. The top stays open until they have run.
+``signoff run`` of the top, the project's own checks and ``make
+top-views`` on this layout. The 173 shapes over the clock-layer rule (54
+trunk, 119 leaf) are more than the fourth layout's 35; the cause of the
+leaf pass's 7 markers was not read in this run.

@@ -26,10 +26,9 @@ been seen (commit f28a962), so that a write cut by `hresetn` keeps
 the old value or takes the written one. The top needs a new layout of the
 whole flow and a new `signoff run`; the partition's views that the top's
 flow reads were written again in run 2026-12-28-link-clock-eco. The top's
-fifth layout, on the new RTL, has run through the global route and clock
-pre-route (run 2026-12-29-top-fifth-layout: 0 overflow, 0 clock markers);
-its detailed route, ECO rounds, clock-layer ECO and `signoff run` have not
-run. The top's layout figures below are those of the RTL before that
+fifth layout, on the new RTL, has run to its final database (run
+2026-12-29-top-fifth-layout: routed, both ECO rounds with 0 markers);
+its `signoff run` has not run. The top's layout figures below are those of the RTL before that
 change.
 
 The partition `eqm_link` is SIGNOFF PASS with 28 checks on a database that
@@ -200,11 +199,12 @@ Closed:
 
 Open:
 
-- The top `eqm_top` on the RTL of commit f28a962: the fifth layout stands
-  at the global route (run 2026-12-29-top-fifth-layout). Still to run:
-  `make top-route`, `top-eco1`, `top-eco2`, `top-eco`, `top-final`,
-  `signoff run` of the top with `--record`, the project's own checks and
-  `make top-views`. The top's rows in `runs/signoff.csv` and
+- The top `eqm_top` on the RTL of commit f28a962: the fifth layout has run
+  to its final database and GDS (run 2026-12-29-top-fifth-layout, flow of
+  commit 2e9a3ed: both ECO rounds routed with 0 markers; the clock-layer
+  ECO left 54 trunk and 119 leaf shapes over the clock-layer rule, against
+  35 on the fourth layout). Still to run: `signoff run` of the top with
+  `--record`, the project's own checks and `make top-views`. The top's rows in `runs/signoff.csv` and
   `signoff/pending` are of the fourth layout, on the RTL before f28a962.
 - `flow/eqm_top/eco.tcl` repeats about 25 lines of the partition's
   `route_eco.tcl` (the record of the cells before the ECO and the nets in
