@@ -48,7 +48,10 @@ TOP_ECO_INPUTS = $(TOP_STAMPS)/route.hash $(addprefix $(TOP_COMMON)/,route_extra
   $(addprefix $(TOP_SCRIPTS)/,eco.tcl trunk.tcl clock_layers.tcl)
 TOP_ECO2_INPUTS = $(TOP_STAMPS)/eco.hash $(TOP_SCRIPTS)/eco_extract.tcl
 TOP_CLOCK_ECO_INPUTS = $(TOP_STAMPS)/eco2.hash $(addprefix $(TOP_SCRIPTS)/,clock_layer_eco.tcl clock_preroute.tcl)
-TOP_FINAL_INPUTS = $(TOP_STAMPS)/clock_eco.hash $(TOP_LINK_GDS) $(TOP_SCRIPTS)/final_rc.tcl
+TOP_CLOCK_ECO2_INPUTS = $(TOP_STAMPS)/clock_eco.hash $(addprefix $(TOP_SCRIPTS)/,clock_layer_eco.tcl clock_preroute.tcl)
+TOP_CLOSE_ECO_INPUTS = $(TOP_STAMPS)/clock_eco2.hash \
+  $(addprefix $(TOP_SCRIPTS)/,close_extract.tcl close_eco.tcl eco.tcl trunk.tcl clock_layers.tcl clock_layer_eco.tcl clock_preroute.tcl)
+TOP_FINAL_INPUTS = $(TOP_STAMPS)/close_eco.hash $(TOP_LINK_GDS) $(TOP_SCRIPTS)/final_rc.tcl
 TOP_IR_INPUTS = $(TOP_STAMPS)/floorplan.hash $(TOP_SCRIPTS)/ir.tcl $(TOP_SCRIPTS)/bumps.tcl
 
 # Each stage hashes its own section of the config, so that a setting of a
@@ -96,7 +99,13 @@ $(TOP_STAMPS)/eco2.hash: $(TOP_STAMPS)/eco.hash top-hash-force
 $(TOP_STAMPS)/clock_eco.hash: $(TOP_STAMPS)/eco2.hash top-hash-force
 	$(call top_hash,$@,$(TOP_CLOCK_ECO_INPUTS),,ring $(TOP_CLOCK_ECO_RING) rounds $(TOP_CLOCK_ECO_ROUNDS))
 
-$(TOP_STAMPS)/final.hash: $(TOP_STAMPS)/clock_eco.hash top-hash-force
+$(TOP_STAMPS)/clock_eco2.hash: $(TOP_STAMPS)/clock_eco.hash top-hash-force
+	$(call top_hash,$@,$(TOP_CLOCK_ECO2_INPUTS),,leaf rounds $(TOP_CLOCK_ECO_LEAF_ROUNDS) trunk rounds $(TOP_CLOCK_ECO_MORE_ROUNDS))
+
+$(TOP_STAMPS)/close_eco.hash: $(TOP_STAMPS)/clock_eco2.hash top-hash-force
+	$(call top_hash,$@,$(TOP_CLOSE_ECO_INPUTS),,slew $(TOP_CLOSE_SLEW) clock $(TOP_CLOSE_CLOCK_SLEW))
+
+$(TOP_STAMPS)/final.hash: $(TOP_STAMPS)/close_eco.hash top-hash-force
 	$(call top_hash,$@,$(TOP_FINAL_INPUTS),Finishing)
 
 $(TOP_STAMPS)/ir.hash: $(TOP_STAMPS)/floorplan.hash top-hash-force
@@ -217,20 +226,78 @@ TOP_CLOCK_ECO_RING = 3
 TOP_CLOCK_ECO_ROUNDS = 0 1 2 3 4 5
 TOP_CLOCK_ECO = $(TOP_ORFS) NUM_CORES=$(TOP_ECO_THREADS) run RUN_SCRIPT=$(TOP_SCRIPTS)/clock_layer_eco.tcl \
   TOP_CLOCK_ECO_RING=$(TOP_CLOCK_ECO_RING)
-$(TOP_RESULTS)/6_1_fill.odb: $(TOP_STAMPS)/clock_eco.hash $(TOP_RESULTS)/5_7_eco.odb
+$(TOP_RESULTS)/5_8_clock.odb: $(TOP_STAMPS)/clock_eco.hash $(TOP_RESULTS)/5_7_eco.odb
 	@echo "top: clock layer ECO at $(TOP_ECO_THREADS) threads, leaf pass"
-	@rm -f $(TOP_RESULTS)/6_* $(TOP_LOGS)/5_8_clock_*
+	@rm -f $(TOP_RESULTS)/6_* $(TOP_RESULTS)/5_8_clock.* $(TOP_LOGS)/5_8_clock_*
 	cp $(TOP_RESULTS)/5_7_eco.sdc $(TOP_RESULTS)/6_1_fill.sdc
-	cp $(TOP_RESULTS)/5_7_eco.odb $@
-	$(TOP_CLOCK_ECO) RUN_LOG_NAME_STEM=5_8_clock_leaf TOP_CLOCK_ECO_PASS=leaf || { rm -f $@; exit 1; }
+	cp $(TOP_RESULTS)/5_7_eco.odb $(TOP_RESULTS)/6_1_fill.odb
+	touch $(TOP_RESULTS)/6_1_fill.skip
+	$(TOP_CLOCK_ECO) RUN_LOG_NAME_STEM=5_8_clock_leaf TOP_CLOCK_ECO_PASS=leaf || { rm -f $(TOP_RESULTS)/6_1_fill.odb; exit 1; }
 	@for round in $(TOP_CLOCK_ECO_ROUNDS); do \
 	  echo "top: clock layer ECO, trunk round $$round"; \
 	  $(TOP_CLOCK_ECO) RUN_LOG_NAME_STEM=5_8_clock_trunk_$$round TOP_CLOCK_ECO_PASS=trunk \
-	    TOP_CLOCK_ECO_ROUND=$$round || { rm -f $@; exit 1; }; \
+	    TOP_CLOCK_ECO_ROUND=$$round || { rm -f $(TOP_RESULTS)/6_1_fill.odb; exit 1; }; \
 	  if grep -q "^Clock layer ECO: .* nets to route again, 0 in this pass" $(TOP_LOGS)/5_8_clock_trunk_$$round.log; then break; fi; \
 	done
+	mv $(TOP_RESULTS)/6_1_fill.skip $(TOP_RESULTS)/5_8_clock.skip
+	mv $(TOP_RESULTS)/6_1_fill.odb $@
 	@grep -h "^Clock layer ECO: .*\(break the\|took\|left\)" $(TOP_LOGS)/5_8_clock_*.log
 	@echo "top: clock layer ECO done"
+
+# A failed leaf pass keeps none of its nets, even when its markers name
+# only one of them, so the second clock layer stage runs leaf rounds
+# without the nets of earlier markers, then more trunk rounds, on the
+# first stage's result and its list of nets left alone. It removes no
+# final result, so that a sign-off of the last one can run beside it.
+TOP_CLOCK_ECO_LEAF_ROUNDS = 1 2
+TOP_CLOCK_ECO_MORE_ROUNDS = 6 7 8
+$(TOP_RESULTS)/5_9_clock.odb: $(TOP_STAMPS)/clock_eco2.hash $(TOP_RESULTS)/5_8_clock.odb
+	@echo "top: clock layer ECO, second stage at $(TOP_ECO_THREADS) threads"
+	@rm -f $(TOP_RESULTS)/6_1_* $(TOP_RESULTS)/5_9_clock.* $(TOP_LOGS)/5_9_clock_*
+	cp $(TOP_RESULTS)/5_7_eco.sdc $(TOP_RESULTS)/6_1_fill.sdc
+	cp $(TOP_RESULTS)/5_8_clock.skip $(TOP_RESULTS)/6_1_fill.skip
+	cp $(TOP_RESULTS)/5_8_clock.odb $(TOP_RESULTS)/6_1_fill.odb
+	@for round in $(TOP_CLOCK_ECO_LEAF_ROUNDS); do \
+	  echo "top: clock layer ECO, leaf round $$round"; \
+	  $(TOP_CLOCK_ECO) RUN_LOG_NAME_STEM=5_9_clock_leaf_$$round TOP_CLOCK_ECO_PASS=leaf || { rm -f $(TOP_RESULTS)/6_1_fill.odb; exit 1; }; \
+	  if grep -q "^Clock layer ECO: .* nets to route again, 0 in this pass" $(TOP_LOGS)/5_9_clock_leaf_$$round.log; then break; fi; \
+	done
+	@for round in $(TOP_CLOCK_ECO_MORE_ROUNDS); do \
+	  echo "top: clock layer ECO, trunk round $$round"; \
+	  $(TOP_CLOCK_ECO) RUN_LOG_NAME_STEM=5_9_clock_trunk_$$round TOP_CLOCK_ECO_PASS=trunk \
+	    TOP_CLOCK_ECO_ROUND=$$round || { rm -f $(TOP_RESULTS)/6_1_fill.odb; exit 1; }; \
+	  if grep -q "^Clock layer ECO: .* nets to route again, 0 in this pass" $(TOP_LOGS)/5_9_clock_trunk_$$round.log; then break; fi; \
+	done
+	mv $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/5_9_clock.sdc
+	mv $(TOP_RESULTS)/6_1_fill.skip $(TOP_RESULTS)/5_9_clock.skip
+	mv $(TOP_RESULTS)/6_1_fill.odb $@
+	@grep -h "^Clock layer ECO: .*\(break the\|took\|left\)" $(TOP_LOGS)/5_9_clock_*.log
+	@echo "top: clock layer ECO, second stage done"
+
+# The closing ECO buffers the pins that are still over a slew limit after
+# the clock-layer ECO (see close_eco.tcl) and routes what it changed; a
+# leaf pass and a trunk round of the clock-layer ECO then take the nets
+# that it routed again back to their layers. TOP_CLOSE_SLEW is 20 ps
+# under the signal limit of 320 ps, as in the ECO's step for long wires
+# (290 ps there). TOP_CLOSE_CLOCK_SLEW is 65 ps at slow, near the limit
+# of 60 ps at TT under a leaf buffer (the ratio of one pin read both ways,
+# see close_eco.tcl). At 60 ps the stage picked 28 leaf nets, most of them
+# under the release counts' clock gates, whose pins sign-off reads under
+# 60 ps at TT; their buffers moved the clock of about 250 registers later
+# and took hold to -9.6 ps before repair.
+TOP_CLOSE_SLEW = 300
+TOP_CLOSE_CLOCK_SLEW = 65
+$(TOP_RESULTS)/6_1_fill.odb: $(TOP_STAMPS)/close_eco.hash $(TOP_RESULTS)/5_9_clock.odb
+	@echo "top: closing ECO at $(TOP_ECO_THREADS) threads"
+	@rm -f $(TOP_RESULTS)/6_1_* $(TOP_RESULTS)/5_9_clock.spef $(TOP_LOGS)/5_10_*
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_SCRIPTS)/close_extract.tcl RUN_LOG_NAME_STEM=5_10_extract
+	$(TOP_ORFS) NUM_CORES=$(TOP_ECO_THREADS) run RUN_SCRIPT=$(TOP_SCRIPTS)/close_eco.tcl RUN_LOG_NAME_STEM=5_10_close \
+	  TOP_CLOSE_SLEW=$(TOP_CLOSE_SLEW) TOP_CLOSE_CLOCK_SLEW=$(TOP_CLOSE_CLOCK_SLEW) || { rm -f $@; exit 1; }
+	cp $(TOP_RESULTS)/5_9_clock.skip $(TOP_RESULTS)/6_1_fill.skip
+	$(TOP_CLOCK_ECO) RUN_LOG_NAME_STEM=5_10_clock_leaf TOP_CLOCK_ECO_PASS=leaf || { rm -f $@; exit 1; }
+	$(TOP_CLOCK_ECO) RUN_LOG_NAME_STEM=5_10_clock_trunk TOP_CLOCK_ECO_PASS=trunk TOP_CLOCK_ECO_ROUND=9 || { rm -f $@; exit 1; }
+	@grep -h "^close ECO: \|^top ECO closing\|^Clock layer ECO: .*\(break the\|took\|left\)" $(TOP_LOGS)/5_10_*.log
+	@echo "top: closing ECO done"
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_STAMPS)/final.hash $(TOP_RESULTS)/6_1_fill.odb
 	@echo "top: final report and GDS with $(if $(TOP_LINK_GDS),the partition's GDS,an empty eqm_link)"
