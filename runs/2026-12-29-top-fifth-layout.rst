@@ -1,5 +1,5 @@
-Top: fifth layout, floorplan to final database (in progress)
-==============================================================
+Top: fifth layout, floorplan to sign-off
+========================================
 
 The top's RTL changed at commit f28a962 (the AHB slave holds a core write
 until its own ``hclk`` reset could have been seen), so the signed-off
@@ -86,10 +86,101 @@ at slow, early at fast, the flow's extraction of the routed database):
 - Final stage: database, SPEF and GDS with the partition's GDS merged, at
   13:07.
 
-Not yet run
------------
+Probe sign-off and the clock-layer stages
+-----------------------------------------
 
-``signoff run`` of the top, the project's own checks and ``make
-top-views`` on this layout. The 173 shapes over the clock-layer rule (54
-trunk, 119 leaf) are more than the fourth layout's 35; the cause of the
-leaf pass's 7 markers was not read in this run.
+The leaf pass's 7 markers (two shorts on M3 and M4, an end-of-line and
+three end-of-line keep-outs on M4) all named one of its 20 nets,
+``clknet_1_0__leaf__28909_``, but a pass that leaves markers keeps none of
+its nets, so all 119 leaf shapes stayed. ``signoff run --only
+slack,clocks,electrical`` on that final database (CPU 14, 36 minutes for
+the clocks check) read:
+
+- slack: pass, setup +0.8 ps at SS, hold +6.8 ps at FF;
+- electrical: ``_53616_/A1`` at 353.9 ps at SS (limit 320), at the far end
+  of a 155 um route from the ECO's long-wire buffer ``eco_wire23912``;
+- clocks: 2 of 7,509 register clock pins over 60 ps at TT, worst
+  ``g_link[4].reset_copy_n`` at 70.6 ps, 55 um from its BUFx16f leaf
+  driver.
+
+Commit c8ba4b2 ends the clock-layer ECO in ``5_8_clock.odb`` and adds two
+stages after it:
+
+- a second clock-layer stage: leaf rounds without the nets of earlier
+  markers, then trunk rounds 6 to 8. Leaf round 1 routed the other 19 nets
+  with 0 markers in 912 s (119 leaf shapes down to 7, all on the net left
+  out); trunk rounds 6 and 7 took one net each (54 down to 52 trunk
+  shapes), and round 8 found nothing to route.
+- a closing ECO (``close_eco.tcl``) on its own extraction: one buffer for
+  the far loads of each signal net with a pin over 300 ps at slow, and
+  one buffer of the tree's delay cell for the register clock pins over
+  65 ps at slow on each leaf net, then setup and hold repair without
+  margin on estimates, an incremental route of the changed nets, and a
+  leaf pass and a trunk round of the clock-layer ECO.
+
+The ECO reads no TT corner. ``g_link[4].reset_copy_n`` reads 76.2 ps at
+slow in the ECO against 70.6 ps at TT in sign-off, so 60 ps at TT is about
+65 ps at slow under a leaf buffer. A first trial at 60 ps (stopped during
+its route) picked 28 leaf nets, most of them under the release counts'
+clock gates, whose pins sign-off reads under 60 ps at TT. Its buffers moved
+the clock of about 250 registers later and took hold at fast to -9.6 ps
+before repair.
+
+At 65 ps (``make top-eco TOP_CPUS=0-13``, 16:31 to 16:54):
+
+=================================== =========================================
+step                                result
+=================================== =========================================
+signal pins over 300 ps             2 nets, 2 buffers on their routes
+clock pins over 65 ps               8 pins on 2 leaf nets: ``reset_copy_n``
+                                    and ``cfg_near`` of ``g_link[4]`` (76.2,
+                                    66.5 ps), six ``u_release.pending[1]``
+                                    registers under ``_54042_`` (65.2 to
+                                    65.9 ps); 2 buffers
+hold at fast after the buffers      -9.6 ps at ``u_release.pending[1][76]``
+                                    SI (the shift path); 1 hold buffer,
+                                    +4.1 ps on estimates
+route                               37 nets, 71 markers after the first
+                                    step, 0 after repair step 5
+clock-layer leaf pass               1 net (the split leaf net, 10 shapes
+                                    over the rule), 0 markers, 0 shapes left
+=================================== =========================================
+
+The final stage wrote the database, SPEF and the merged GDS at 16:58. The
+clock-layer rule stands at 52 trunk and 7 leaf shapes.
+
+``signoff run --record`` on that database (CPUs 0 to 11) passed
+electrical and clocks, but its slack check read setup -5.6 ps at SS on one
+endpoint, the enable of the clock gate ``_54170__clone1``, launched by
+``g_link[0].u_crossbar.update_link[2]`` through six long-wire buffers
+across the die. The flow's extraction reads that enable at +0.8 ps, and
+the second ECO round's setup repair had left it at +1.4 ps on its
+estimates as the worst endpoint it could not mend. ``make flat-timing``
+read the same -5.6 ps (hold +1.2 ps at FF). The sign-off run was stopped
+during its DRC check.
+
+The closing ECO then took a third step (``TOP_CLOSE_GATE_MARGIN``, 10 ps):
+each clock gate whose enable is within the margin at slow gets one delay
+buffer (18 ps at slow) on its clock input, where the paths launched by its
+registers keep the margin, the enable keeps its hold and its registers
+stay below the top's latest register arrival (553.6 ps). Both
+``_54170__clone1`` (enable +0.8 ps) and ``_54170_`` (+9.8 ps) took one,
+with launch paths at about +824 ps after it. A first version of the step
+also asked the hold of the paths into the gate's registers to keep the
+margin, and left both gates at -6.0 and -4.7 ps; the hold repair after
+the step mends those paths on their own data inputs, so the step now asks
+only the enable's hold. That first version ran when ``make clock-tree``,
+started before the edit, found the closing ECO's inputs changed and
+rebuilt the stage under the running own checks; the own checks and that
+rebuild were stopped.
+
+=================================== =========================================
+closing ECO, second version         result
+=================================== =========================================
+signal and clock buffers            as above (2 and 2)
+clock gates delayed                 ``_54170__clone1``, ``_54170_``
+hold at fast after the buffers      -9.6 ps, 1 hold buffer, +2.6 ps on
+                                    estimates
+route                               59 nets, 0 markers
+=================================== =========================================
+

@@ -29,8 +29,9 @@ set dbu [expr {double([$block getDbUnitsPerMicron])}]
 # Read the ECO's procedures without running its steps
 set stream [open $::env(TOP_FLOW)/eco.tcl]
 set command ""
-set wanted {top_eco_slack top_eco_summary top_eco_db_inst top_eco_db_net top_eco_pin_xy top_eco_wire_length
-  top_eco_wire_point top_eco_net_unchanged top_eco_routed_wires top_eco_nets_over top_eco_set_wire_type top_eco_route}
+set wanted {top_eco_slack top_eco_summary top_eco_db_inst top_eco_db_net top_eco_sta_pin top_eco_pin_xy
+  top_eco_wire_length top_eco_wire_point top_eco_net_unchanged top_eco_routed_wires top_eco_delay top_eco_pin_slack
+  top_eco_nets_over top_eco_set_wire_type top_eco_route}
 foreach line [split [read $stream] "\n"] {
   append command $line "\n"
   if {[info complete $command]} {
@@ -125,6 +126,68 @@ foreach net [$block getNets] {
 }
 puts "close ECO: $clock_buffers leaf nets with clock pins over $::env(TOP_CLOSE_CLOCK_SLEW) ps get a buffer for them"
 top_eco_summary "closing, buffered, placement estimates for changed nets"
+
+# Delay the clock of gates whose enable is close to failing
+# Sign-off read the enable of _54170__clone1 at -5.6 ps after the stage
+# before this one, where the flow's extraction read no failing path. Its
+# data path crosses the die through six long-wire buffers, and the second
+# ECO round's setup repair had left it at +1.4 ps on its estimates. Each
+# gate within TOP_CLOSE_GATE_MARGIN ps of failing at slow gets one delay
+# buffer ahead of its clock input, where the paths that its registers
+# launch keep that margin past the buffer's delay (18 ps at slow), the
+# enable keeps its hold past the same delay taken at fast, and its
+# registers stay below the latest register arrival of the top. The hold
+# of the paths into its registers is left to the hold repair below, whose
+# buffers go on those paths and not on the enable's.
+set step 18.0
+set margin $::env(TOP_CLOSE_GATE_MARGIN)
+set latest 0.0
+foreach pin [all_registers -clock clk_core -clock_pins] {
+  set ref [get_property [get_cells -of_objects $pin] ref_name]
+  if {$ref eq "eqm_link" || [string match ICG* $ref]} continue
+  set latest [expr {max($latest, [top_late $pin])}]
+}
+set items {}
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 2000 -endpoint_path_count 1 -slack_max $margin] {
+  lappend items [list [get_property $path slack] [get_property $path endpoint]]
+}
+set gates {}
+foreach item $items {
+  lassign $item slack pin
+  set cell [get_cells -of_objects $pin]
+  if {![string match ICG* [get_property $cell ref_name]] || [get_property $pin name] ne "ENA"} continue
+  set outputs {}
+  set hold_pins {}
+  set arrival 0.0
+  set loads [get_pins -quiet -of_objects [get_nets -of_objects [get_pins -of_objects $cell -filter "name == GCLK"]] -filter "direction == input"]
+  foreach load $loads {
+    set register [get_cells -of_objects $load]
+    if {[get_property $load name] ne "CLK" || [string match ICG* [get_property $register ref_name]]} continue
+    set arrival [expr {max($arrival, [top_late $load])}]
+    foreach register_pin [get_pins -quiet -of_objects $register] {
+      set direction [get_property $register_pin direction]
+      if {$direction eq "output"} {
+        lappend outputs $register_pin
+      } elseif {$direction eq "input" && [get_property $register_pin name] ne "CLK"} {
+        lappend hold_pins $register_pin
+      }
+    }
+  }
+  set launch_room [expr {[top_eco_pin_slack $outputs slack_max] - $step}]
+  set enable_hold [expr {[top_eco_pin_slack [list $pin] slack_min] - $step}]
+  set register_hold [expr {[top_eco_pin_slack $hold_pins slack_min] - $step}]
+  set name [get_full_name $cell]
+  set taken [expr {$launch_room >= $margin && $enable_hold >= 0 && $arrival + $step <= $latest}]
+  puts [format "close ECO: gate %s enable %.1f ps; after a delay buffer, launch %.1f ps, enable hold %.1f ps, register hold %.1f ps, latest register %.1f ps of %.1f; %s" \
+      $name $slack $launch_room $enable_hold $register_hold [expr {$arrival + $step}] $latest [expr {$taken ? "delayed" : "left"}]]
+  if {$taken} {
+    lappend gates $name
+  }
+}
+foreach name $gates {
+  top_eco_delay [top_eco_db_inst $name] CLK 1
+}
+puts "close ECO: [llength $gates] clock gates within $margin ps of failing get a delay buffer"
 
 # Repair what the buffers broke
 # As in the second ECO round, the setup repair neither removes buffers nor

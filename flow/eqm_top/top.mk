@@ -103,7 +103,7 @@ $(TOP_STAMPS)/clock_eco2.hash: $(TOP_STAMPS)/clock_eco.hash top-hash-force
 	$(call top_hash,$@,$(TOP_CLOCK_ECO2_INPUTS),,leaf rounds $(TOP_CLOCK_ECO_LEAF_ROUNDS) trunk rounds $(TOP_CLOCK_ECO_MORE_ROUNDS))
 
 $(TOP_STAMPS)/close_eco.hash: $(TOP_STAMPS)/clock_eco2.hash top-hash-force
-	$(call top_hash,$@,$(TOP_CLOSE_ECO_INPUTS),,slew $(TOP_CLOSE_SLEW) clock $(TOP_CLOSE_CLOCK_SLEW))
+	$(call top_hash,$@,$(TOP_CLOSE_ECO_INPUTS),,slew $(TOP_CLOSE_SLEW) clock $(TOP_CLOSE_CLOCK_SLEW) gate $(TOP_CLOSE_GATE_MARGIN))
 
 $(TOP_STAMPS)/final.hash: $(TOP_STAMPS)/close_eco.hash top-hash-force
 	$(call top_hash,$@,$(TOP_FINAL_INPUTS),Finishing)
@@ -285,14 +285,19 @@ $(TOP_RESULTS)/5_9_clock.odb: $(TOP_STAMPS)/clock_eco2.hash $(TOP_RESULTS)/5_8_c
 # under the release counts' clock gates, whose pins sign-off reads under
 # 60 ps at TT; their buffers moved the clock of about 250 registers later
 # and took hold to -9.6 ps before repair.
+# TOP_CLOSE_GATE_MARGIN is the setup slack at slow under which a clock
+# gate's enable takes a delay buffer on the gate's clock; sign-off and the
+# flow's extraction differ by more than 5 ps on such a path.
 TOP_CLOSE_SLEW = 300
 TOP_CLOSE_CLOCK_SLEW = 65
+TOP_CLOSE_GATE_MARGIN = 10
 $(TOP_RESULTS)/6_1_fill.odb: $(TOP_STAMPS)/close_eco.hash $(TOP_RESULTS)/5_9_clock.odb
 	@echo "top: closing ECO at $(TOP_ECO_THREADS) threads"
 	@rm -f $(TOP_RESULTS)/6_1_* $(TOP_RESULTS)/5_9_clock.spef $(TOP_LOGS)/5_10_*
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_SCRIPTS)/close_extract.tcl RUN_LOG_NAME_STEM=5_10_extract
 	$(TOP_ORFS) NUM_CORES=$(TOP_ECO_THREADS) run RUN_SCRIPT=$(TOP_SCRIPTS)/close_eco.tcl RUN_LOG_NAME_STEM=5_10_close \
-	  TOP_CLOSE_SLEW=$(TOP_CLOSE_SLEW) TOP_CLOSE_CLOCK_SLEW=$(TOP_CLOSE_CLOCK_SLEW) || { rm -f $@; exit 1; }
+	  TOP_CLOSE_SLEW=$(TOP_CLOSE_SLEW) TOP_CLOSE_CLOCK_SLEW=$(TOP_CLOSE_CLOCK_SLEW) TOP_CLOSE_GATE_MARGIN=$(TOP_CLOSE_GATE_MARGIN) \
+	  || { rm -f $@; exit 1; }
 	cp $(TOP_RESULTS)/5_9_clock.skip $(TOP_RESULTS)/6_1_fill.skip
 	$(TOP_CLOCK_ECO) RUN_LOG_NAME_STEM=5_10_clock_leaf TOP_CLOCK_ECO_PASS=leaf || { rm -f $@; exit 1; }
 	$(TOP_CLOCK_ECO) RUN_LOG_NAME_STEM=5_10_clock_trunk TOP_CLOCK_ECO_PASS=trunk TOP_CLOCK_ECO_ROUND=9 || { rm -f $@; exit 1; }
