@@ -184,3 +184,68 @@ hold at fast after the buffers      -9.6 ps, 1 hold buffer, +2.6 ps on
 route                               59 nets, 0 markers
 =================================== =========================================
 
+
+The clock-layer ECO's leaf pass took the split leaf net back to M2 to M4
+(10 shapes, 0 markers), and its trunk round took one of the two nets of
+the new delay buffers (2 shapes, 0 markers), leaving 53 trunk and 7 leaf
+shapes. The final stage wrote the database and GDS at 18:12.
+
+Sign-off
+--------
+
+``signoff run signoff/eqm_top.toml --record -j 10`` on CPUs 0 to 11, with
+the partition's directory of run 2026-12-28-link-clock-eco beside it,
+18:13 to 19:06:
+
+``SIGNOFF PASS eqm_top: 29 passed; not applicable: frozen, antenna,
+rebuilt, faults, record``
+
+============== =============================== ==========================
+check          this run                        fourth layout
+============== =============================== ==========================
+setup, SS      +7.2 ps                         +2.0 ps
+hold, FF       +1.1 ps (``u_release.pending    +4.7 ps
+               [1][76]`` SI)
+slew, SS       293.3 ps worst                  no pin over
+clock pin slew 59.9 ps at TT (``g_link[7].     53.9 ps
+               g_mid.u_enq_mid.rst_n``)
+port skew      30.8 ps                         35.6 ps
+routing        clean, 929,162 um               clean, 944,980 um
+lvs            clean                           clean
+drc            0 markers                       0 markers
+ir             VDD 1.58% (11.0 mV)             1.58%
+power          486.8 mW                        487.9 mW
+============== =============================== ==========================
+
+``--record`` wrote the top's figures to ``runs/signoff.csv``.
+
+Own checks
+----------
+
+On the same database (CPUs 12 to 14, beside sign-off):
+
+- ``make flat-timing``: pass, setup +4.2 ps at SS (inside ``u_link5``),
+  hold +1.1 ps at FF; every loaded net has parasitics.
+- ``make clock-tree``: pass, skew through the hierarchy 98.6 ps at SS
+  (limit 100), insertion 536.6 ps (limit 600).
+- ``make manufacturability``: fails on the clock-layer rule at the top, 60
+  shapes (53 trunk on 28 nets, 7 leaf on one net); 0 in the partition;
+  padding and the reserved M7 tracks 0 at both levels.
+- ``make scan-shift``: pass, 36 chains at the top (32 through the
+  partitions), 4 in the partition.
+- ``make cells-and-area``: pass, SLVT 7.86% of the block's cells.
+- ``make four-state`` (RTL of f28a962, before the layout work): pass.
+
+``make top-views TOP_CPUS=12-14`` wrote the GDS, LEF, netlist, SPEF, the
+Liberty views of SS, TT and FF (each corner in a session of its own) and
+the SDC of both modes. ``make top-image-route`` wrote the picture in
+``runs/eqm_top_route.png``.
+
+Open after this run
+-------------------
+
+- The clock-layer rule at the top, 60 shapes.
+- Hold +1.1 ps and clock pin slew 59.9 ps at TT leave little room. The
+  closing ECO's clock limit at slow comes from one pin read both ways.
+- The own checks' make rebuilt a stage when its script changed under it;
+  no flow input should change while any make of that level runs.

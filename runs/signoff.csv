@@ -15,21 +15,21 @@ eqm_link,setup_slack_ns,0.00377
 eqm_link,synth_cells,22307
 eqm_link,timed_endpoints,17148
 eqm_link,wire_length_um,227255
-eqm_top,bench_ahb_access_cycles,11
+eqm_top,bench_ahb_access_cycles,14
 eqm_top,bench_credit_latency_cycles,12
 eqm_top,bench_dequeue_rate_pct,100
-eqm_top,bench_enqueue_latency_cycles,10
+eqm_top,bench_enqueue_latency_cycles,14
 eqm_top,bench_enqueue_rate_pct,100
-eqm_top,cell_area_um2,7380.21
+eqm_top,cell_area_um2,7355.51
 eqm_top,core_area_um2,190537
 eqm_top,die_area_um2,192582
-eqm_top,excepted_endpoints,316
+eqm_top,excepted_endpoints,312
 eqm_top,exceptions,10
-eqm_top,hold_slack_ns,0.004681
+eqm_top,hold_slack_ns,0.001138
 eqm_top,max_delays_ns,3.611
 eqm_top,period_ns,1.111
-eqm_top,power_mw,487.885
-eqm_top,setup_slack_ns,0.001956
-eqm_top,synth_cells,33065
-eqm_top,timed_endpoints,34736
-eqm_top,wire_length_um,944980
+eqm_top,power_mw,486.835
+eqm_top,setup_slack_ns,0.007248
+eqm_top,synth_cells,32804
+eqm_top,timed_endpoints,34816
+eqm_top,wire_length_um,929162

@@ -12,56 +12,49 @@ the release counts and the AHB-Lite register block.
 
 ![eqm_top routed](runs/eqm_top_route.png)
 
-The picture is the routed fourth layout of the top after the ECO and the
-clock-layer ECO of commit 228bcdc (run 2026-12-27-top-clock-layers), M2 to
-M6: the eight
-partitions in two rows with their link edges outward, the spine between
-them with the release counts in its middle, the west column, and the edge
-strips. The routed partition alone is in `runs/eqm_link_route.png`.
+The picture is the routed fifth layout of the top after its ECO stages
+(run 2026-12-29-top-fifth-layout, flow at commit 324e5f6), M2 to M6: the
+eight partitions in two rows with their link edges outward, the spine
+between them with the release counts in its middle, the west column, and
+the edge strips. The routed partition alone is in
+`runs/eqm_link_route.png`.
 
-**Status: the top's RTL has changed since its signed-off layout, which
-therefore no longer matches the design; the block is not signed off.**
-The AHB slave now holds a core write until its own `hclk` reset could have
-been seen (commit f28a962), so that a write cut by `hresetn` keeps
-the old value or takes the written one. The top needs a new layout of the
-whole flow and a new `signoff run`; the partition's views that the top's
-flow reads were written again in run 2026-12-28-link-clock-eco. The top's
-fifth layout, on the new RTL, has run to its final database (run
-2026-12-29-top-fifth-layout: routed, both ECO rounds with 0 markers);
-its `signoff run` has not run. The top's layout figures below are those of the RTL before that
-change.
+**Status: both levels are SIGNOFF PASS on the current RTL; one target of
+the requirements, the clock-layer rule at the top, still misses (60
+shapes), so the block is not released.**
 
 The partition `eqm_link` is SIGNOFF PASS with 28 checks on a database that
 the committed flow built from an empty build folder (runs
 2026-12-28-link-rebuild and 2026-12-28-link-clock-eco, flow at commit
-d7283b8), with its figures recorded in `runs/signoff.csv`, and its
-clock-layer rule reads 0 after the clock-layer ECO in `make link-eco`. The
-top
-`eqm_top`, with its eight partitions merged, was SIGNOFF PASS with 29
-checks on the RTL before commit f28a962, with its figures recorded in `runs/signoff.csv` (run
-2026-12-27-top-clock-layers, flow at commit 228bcdc): setup +2.0 ps at SS,
-hold +4.7 ps at FF, routing, LVS and DRC clean, IR 1.58% at the bumps,
-clock pin slew 53.9 ps, port-register skew 35.6 ps. It was closed on the
-fourth layout (run 2026-12-27-top-fourth-layout: clock leaf nets and
-trunk routed before the signal nets, 4 h 21 min of detailed route) by
-the top's ECO stage in two rounds and a clock-layer ECO after them. The
-first round balances the clock on the routed parasitics, takes logic off
+d7283b8), and its clock-layer rule reads 0 after the clock-layer ECO in
+`make link-eco`. The top `eqm_top`, with its eight partitions merged, is
+SIGNOFF PASS with 29 checks on the fifth layout, on the RTL of commit
+f28a962 (run 2026-12-29-top-fifth-layout, flow at commit 324e5f6): setup
++7.2 ps at SS, hold +1.1 ps at FF, electrical, clocks, routing, LVS and
+DRC clean. Both levels' figures are recorded in `runs/signoff.csv`.
+
+The top was closed by its ECO stages on the routed database. The first
+ECO round balances the clock on the routed parasitics, takes logic off
 detours, buffers long routed wires, sizes up slow drivers of partition
 pins and repairs on placement estimates for the nets it changes; the
 second round runs the same repairs on the first round's routed result,
 extracted again, with the clock left alone, and moves port buffers that
 the placer left far from their ports. The clock-layer ECO routes again,
-under blockages, the clock nets that the reroute took off their layers.
+under blockages, the clock nets that the reroutes took off their layers,
+in a first stage and a second one that retries the leaf nets without
+those of earlier router markers. The closing ECO buffers the few pins
+still over a slew limit, delays the clock of clock gates whose enable is
+within 10 ps of failing, repairs hold and routes only what it changed.
 The top's hand-off views (`make top-views`: GDS, LEF, Liberty for each
 corner, netlist, SPEF, SDC of each mode) are built from this layout.
 
-Three of the project's own checks on the final layouts still miss, so
-the block is not released (see the open list below): `clk_core` skew
-through the hierarchy (100.1 ps at SS against 100), flat timing over
-both levels (setup -0.5 ps on one port path) and the clock-layer rule at
-the top (35 shapes). `make signoff` has not yet run from a clean
-checkout. The figures below come from the runs named beside them
-(records in `runs/`).
+The project's own checks on the final layouts pass except the
+clock-layer rule at the top (see the open list below): flat timing over
+both levels (setup +4.2 ps at SS, hold +1.1 ps at FF), `clk_core` skew
+through the hierarchy 98.6 ps (limit 100), scan shift through every
+chain, four-state reset, padding and reserved M7 tracks. `make signoff`
+has not yet run from a clean checkout. The figures below come from the
+runs named beside them (records in `runs/`).
 
 ## Targets and results
 
@@ -89,30 +82,30 @@ checkout. The figures below come from the runs named beside them
 | `clk_core` skew, `eqm_link` alone (signoff) | 100 ps through the hierarchy | 73.7 ps | 2026-12-28-link-clock-eco |
 | `clk_core` insertion delay, `eqm_link` alone | 600 ps through the hierarchy | at most 332 ps at SS | 2026-12-25-link-route |
 | `clk_core` skew and insertion through the hierarchy, flow estimate at the top's clock tree (late arrivals, SS, placement parasitics) | 100 ps, 600 ps | spread 95.7 ps, largest 605.3 ps; top registers alone 526.1 to 593.1 ps (504.8 to 599.2 on the second layout) | 2026-12-26-top-balanced-tree |
-| `clk_core` skew at the port registers (signoff clocks) | 55.6 ps | fourth layout, commit 228bcdc: 35.6 ps at SS (third layout after its ECO: 44.1 ps) | 2026-12-27-top-clock-layers |
-| `clk_core` skew and insertion through the hierarchy (`make clock-tree`, routed top) | 100 ps, 600 ps | fourth layout after the ECO and clock-layer ECO of commit 228bcdc: skew 100.1 ps SS (fails by 0.1 ps), insertion 541.8 ps SS; TT and FF pass (after the ECO of 0fdb660: 99.8 ps SS, 74.7 TT, 66.1 FF, 541.5 ps; third layout after its ECO: 110.8 ps) | 2026-12-27-top-clock-layers |
-| flat timing, both levels (`make flat-timing` checks, from the `make clock-tree` sessions, routed top, boundary nets joined) | slack 0 at SS and FF, both modes | fourth layout after the ECO and clock-layer ECO of commit 228bcdc: setup -0.5 ps at SS on one port path (`crd7_valid` to a top clock gate), hold +4.4 ps at FF (after the ECO of 0fdb660: -15.6 ps on 19 endpoints, 18 of them the reset paths into `u_link7`); every loaded net has parasitics | 2026-12-27-top-clock-layers |
-| SLVT share | at most 35% of cells | 7.75% of the block's cells (19,226 of 248,053) on the signed-off layouts (8.04% on the second routed top) | `make cells-and-area` on 2026-12-27-top-clock-layers |
-| manufacturability, clock layers, partition | 0 | 0 (1,049 before the clock-layer ECO), read by the ECO's verify pass | 2026-12-28-link-clock-eco; `make manufacturability` last ran in 2026-12-26-top-routed |
-| manufacturability, padding | 0 | 0 in the partition and in the routed top | 2026-12-26-top-balanced-tree |
-| manufacturability, reserved M7 tracks | 0 | 0 in the partition (no M7) and in the routed top (367,251 M7, V6 and V7 shapes) | 2026-12-26-top-balanced-tree |
-| manufacturability, clock layers, top | 0 | 35 on the fourth layout after the clock-layer ECO of commit 228bcdc, all trunk, on 12 nets (177 after the ECO alone: 112 trunk, 65 leaf; 1,829 on the third layout after its ECO) | 2026-12-27-top-clock-layers |
-| four-state reset (`make four-state`) | no unknown control output | 0 at both levels, with the RTL of commit d28399d (Icarus could not compile the release counts before it) | 2026-12-27-top-clock-layers |
-| scan shift through every chain (`make scan-shift`) | every chain | every chain of both levels shifts through on the signed-off layouts: 36 at the top (32 through the partitions), 4 in the partition | 2026-12-27-top-clock-layers |
+| `clk_core` skew at the port registers (signoff clocks) | 55.6 ps | fifth layout, commit 324e5f6: 30.8 ps at SS (fourth layout: 35.6 ps) | 2026-12-29-top-fifth-layout |
+| `clk_core` skew and insertion through the hierarchy (`make clock-tree`, routed top) | 100 ps, 600 ps | fifth layout after its ECO stages, commit 324e5f6: skew 98.6 ps at SS, insertion 536.6 ps at SS; TT and FF pass (fourth layout: 100.1 ps at SS, failing by 0.1 ps) | 2026-12-29-top-fifth-layout |
+| flat timing, both levels (`make flat-timing` checks, from the `make clock-tree` sessions, routed top, boundary nets joined) | slack 0 at SS and FF, both modes | fifth layout after its ECO stages, commit 324e5f6: setup +4.2 ps at SS (inside `u_link5`), hold +1.1 ps at FF; every loaded net has parasitics (before the closing ECO's gate delays: setup -5.6 ps on the enable of `_54170__clone1`; fourth layout: -0.5 ps) | 2026-12-29-top-fifth-layout |
+| SLVT share | at most 35% of cells | 7.86% of the block's cells (19,457 of 247,601) on the signed-off layouts (fourth layout: 7.75%) | `make cells-and-area` on 2026-12-29-top-fifth-layout |
+| manufacturability, clock layers, partition | 0 | 0 (1,049 before the clock-layer ECO) | `make manufacturability` on 2026-12-29-top-fifth-layout |
+| manufacturability, padding | 0 | 0 in the partition (7,960 padded cells) and in the routed top (14,624) | `make manufacturability` on 2026-12-29-top-fifth-layout |
+| manufacturability, reserved M7 tracks | 0 | 0 in the partition (no M7) and in the routed top (366,655 M7, V6 and V7 shapes) | `make manufacturability` on 2026-12-29-top-fifth-layout |
+| manufacturability, clock layers, top | 0 | 60 on the fifth layout after its ECO stages, commit 324e5f6: 53 trunk shapes on 28 nets, 7 leaf shapes on one net (173 after the first clock-layer stage: 54 trunk, 119 leaf; fourth layout: 35) | 2026-12-29-top-fifth-layout |
+| four-state reset (`make four-state`) | no unknown control output | 0 at both levels, RTL of commit f28a962 | 2026-12-29-top-fifth-layout |
+| scan shift through every chain (`make scan-shift`) | every chain | every chain of both levels shifts through on the signed-off layouts: 36 at the top (32 through the partitions), 4 in the partition | 2026-12-29-top-fifth-layout |
 | channels between partitions | at most 12 um | 10.2 um (floorplan from the partition's abstract) | 2026-12-25-top-ir-partition |
 | top setup after placement repair | slack 0 | -19.35 ps (TNS -237 ps) | 2026-12-25-top-release-box |
 | top ports to their registers (`make port-distance`) | limits from the port budgets | every interface within; grant ready inputs 294 um of 450 | 2026-12-25-top-release-box |
 | top setup and hold after the clock tree | slack 0 | setup -82.8 ps after repair (TNS -0.33 ns, 13 endpoints, 8 of them release counts to a clock-gate enable); hold +9.9 ps at FF | 2026-12-26-top-balanced-tree |
-| top global route | no overflow | fourth layout: 0 overflow, 14.27% of resources; after its repair, with the tree's buffers held, -77.3 ps on 13 endpoints, hold +10.0 ps; leaf nets routed first with 0 shapes over the clock-layer rule, then the trunk with 43 (third layout: -84.1 ps on 15 endpoints, 41 trunk shapes, leaf nets left to the detailed route) | 2026-12-26-top-eco-spacing-rule |
-| top detailed route | clean | fourth layout: 149 markers after its 16 passes (33,527 after pass 0, 1,446 after pass 3), 4 h 21 min at 12 threads, 25.2 GB (third layout: 50 markers, 3 h 08 min) | 2026-12-27-top-fourth-layout |
-| top ECO stage (`make top-eco2`, `make top-eco`) on the routed top | clean | fourth layout, commit 228bcdc: round 1 3,792 nets routed again in 20 minutes with its extraction, round 2 339 nets in 24 minutes, clock-layer ECO 61 clock nets in 70 minutes; 0 router markers after each, 30.8 GB at the peak at 12 threads (ECO of c039ac6 in one round: 0 markers, 52 minutes) | 2026-12-27-top-clock-layers |
+| top global route | no overflow | fifth layout: 0 overflow on every layer, 1,018,058 um of guides; after its repair (522 buffers), setup -151.3 ps to -46.0 ps on 8 endpoints, hold +10.0 ps; leaf nets routed first with 0 shapes over the clock-layer rule, then the trunk with 61 (fourth layout: 0 overflow, -77.3 ps on 13 endpoints, 43 trunk shapes) | 2026-12-29-top-fifth-layout |
+| top detailed route | clean | fifth layout: 195 markers after its 12 passes (33,641 after pass 0, 1,912 after pass 3), 3 h 13 min at 12 threads, left to the ECO rounds (fourth layout: 149 markers after 16 passes, 4 h 21 min) | 2026-12-29-top-fifth-layout |
+| top ECO stages (`make top-eco1`, `make top-eco2`, `make top-eco`) on the routed top | clean | fifth layout, commit 324e5f6: round 1 6,451 markers after its first step and 0 after step 5; round 2 1,438 and 0 after step 2; clock-layer stages 0 markers in every kept pass, 173 shapes over the rule down to 59; closing ECO 59 nets, 0 markers, then 60 shapes over the rule (fourth layout: 0 markers after each stage, 35 shapes) | 2026-12-29-top-fifth-layout |
 | top static IR drop at the floorplan, partition abstract and 58.9 mW per partition (estimate) | 2.0% per rail (top share of 3%) | VDD 1.27%, VSS 1.23% | 2026-12-25-top-ir-partition |
-| top static IR drop at the bumps (signoff ir, partitions at their own run's power) | 2.0% per rail | fourth layout, commit 228bcdc: 1.58% worst, 11.0 mV (the same after the ECOs of 0fdb660, 08afa8a and 925a183; 0.42%, 0.70% on the third layout before its ECO) | 2026-12-27-top-clock-layers |
+| top static IR drop at the bumps (signoff ir, partitions at their own run's power) | 2.0% per rail | fifth layout, commit 324e5f6: VDD 1.58% (11.0 mV), VSS 1.49% (fourth layout: 1.58%) | 2026-12-29-top-fifth-layout |
 | `signoff run` of `eqm_link` | SIGNOFF PASS | SIGNOFF PASS, 28 checks, recorded in `runs/signoff.csv` | 2026-12-28-link-clock-eco |
-| top setup and hold, routed (signoff slack) | slack 0 | fourth layout, commit 228bcdc: setup +2.0 ps at SS, hold +4.7 ps at FF, every corner and both modes passing (after the ECO of 0fdb660: +1.7 ps, +5.7 ps; after the first round alone, ECO of c039ac6: -13.8 ps on 18 of 16,481 endpoints) | 2026-12-27-top-clock-layers |
-| top clock pin slew at TT (signoff clocks) | 60 ps | fourth layout, commit 228bcdc: 53.9 ps, the clocks check clean; port-register skew 35.6 ps (after the ECO of 337cb86: 81.2 ps on 2 of 7,490 pins) | 2026-12-27-top-clock-layers |
-| top slew at SS (signoff electrical) | 320 ps | fourth layout, commit 228bcdc: no pin over; capacitance passes (after the first round alone, ECO of c039ac6: 29 pins over, worst 557.2 ps) | 2026-12-27-top-clock-layers |
-| `signoff run` of `eqm_top` | SIGNOFF PASS | SIGNOFF PASS, 29 checks, recorded in `runs/signoff.csv`: fourth layout, commit 228bcdc (after the ECO of 0fdb660 alone: SIGNOFF PASS, 29 checks; the ECO of 08afa8a: SIGNOFF FAIL, 27 passed, setup -105.3 ps, 20 slew pins) | 2026-12-27-top-clock-layers |
+| top setup and hold, routed (signoff slack) | slack 0 | fifth layout, commit 324e5f6: setup +7.2 ps at SS, hold +1.1 ps at FF (a scan input under a clock buffer of the closing ECO), every corner and both modes passing (before the closing ECO's gate delays: setup -5.6 ps on one clock-gate enable; fourth layout: +2.0 ps, +4.7 ps) | 2026-12-29-top-fifth-layout |
+| top clock pin slew at TT (signoff clocks) | 60 ps | fifth layout, commit 324e5f6: 59.9 ps, the clocks check clean (before the closing ECO: 70.6 ps on 2 of 7,509 pins; fourth layout: 53.9 ps) | 2026-12-29-top-fifth-layout |
+| top slew at SS (signoff electrical) | 320 ps | fifth layout, commit 324e5f6: no pin over, worst 293.3 ps; capacitance passes (before the closing ECO: 353.9 ps on one pin) | 2026-12-29-top-fifth-layout |
+| `signoff run` of `eqm_top` | SIGNOFF PASS | SIGNOFF PASS, 29 checks, recorded in `runs/signoff.csv`: fifth layout, commit 324e5f6 (fourth layout, on the RTL before f28a962: SIGNOFF PASS, 29 checks) | 2026-12-29-top-fifth-layout |
 
 ## Test command
 
@@ -197,16 +190,28 @@ Closed:
 - The partition `eqm_link`, built by the committed flow from an empty build
   folder to SIGNOFF PASS (runs 2026-12-28-link-rebuild and
   2026-12-28-link-clock-eco).
+- The top `eqm_top` on the RTL of commit f28a962: SIGNOFF PASS on its
+  fifth layout, flow at commit 324e5f6, with flat timing, the clock tree
+  through the hierarchy, scan shift, cells and area, four-state reset and
+  its hand-off views (run 2026-12-29-top-fifth-layout).
 
 Open:
 
-- The top `eqm_top` on the RTL of commit f28a962: the fifth layout has run
-  to its final database and GDS (run 2026-12-29-top-fifth-layout, flow of
-  commit 2e9a3ed: both ECO rounds routed with 0 markers; the clock-layer
-  ECO left 54 trunk and 119 leaf shapes over the clock-layer rule, against
-  35 on the fourth layout). Still to run: `signoff run` of the top with
-  `--record`, the project's own checks and `make top-views`. The top's rows in `runs/signoff.csv` and
-  `signoff/pending` are of the fourth layout, on the RTL before f28a962.
+- The clock-layer rule at the top: 60 shapes on the fifth layout (53
+  trunk shapes on 28 nets, short segments on M2 to M4 where a trunk net's
+  via stack leaves its pin's window of one row height among the other
+  nets' fixed wires, and 7 leaf shapes on `clknet_1_0__leaf__28909_`,
+  whose leaf pass left router markers). Clearing the signal wires out of
+  those windows before the trunk pass, and routing them after it, would
+  give the via stacks room; it has not been tried.
+- The top's margins are thin: hold +1.1 ps at FF in sign-off and in the
+  flat session (the closing ECO repairs hold without margin on estimates),
+  and clock pin slew 59.9 ps at TT against 60 at
+  `g_link[7].g_mid.u_enq_mid.rst_n`, which the closing ECO read at 63.4 ps
+  at slow, under its limit of 65.
+- The closing ECO's clock limit is set at slow (65 ps) from one pin read
+  both at slow by the flow and at TT by sign-off, since the ECO reads no
+  TT corner.
 - `flow/eqm_top/eco.tcl` repeats about 25 lines of the partition's
   `route_eco.tcl` (the record of the cells before the ECO and the nets in
   the router's markers), and since commit 925a183 the box subtraction of
@@ -219,7 +224,11 @@ Open:
   (`flow/eqm_top/clock_layer_eco.tcl`) reads its procedures from
   `clock_preroute.tcl` without running that script's passes, but repeats
   its walk that tells trunk nets from leaf nets, which is top-level code
-  there.
+  there. The closing ECO (`flow/eqm_top/close_eco.tcl`) reads its
+  procedures from `eco.tcl` the same way, but repeats about 30 lines of its
+  top-level code (the legalization of new cells, the check for nets left
+  without wires and the database's end), since any change to `eco.tcl`
+  reruns both ECO rounds.
 - `make signoff` has run to its verdict lines on a build that already held
   both layouts, not yet to its end from a clean checkout. From an empty
   build folder the partition takes about 2 h 40 min to its clock-layer
