@@ -771,6 +771,17 @@ the partitions, so the ECO runs a second round with the same steps on the
 first round's routed result, extracted again. What the first reroute moved
 (a few endpoints by tens of ps and a few dozen slew pins) is then timed on
 its routed wires, and the second round changes far fewer nets.
+
+After the clock-layer ECO, a closing ECO on the final routed database takes
+the last misses that sign-off finds there, and only those nets are routed
+again. A signal net with a pin over 300 ps at slow gets a buffer halfway
+along its route. The register clock pins over 65 ps at slow on a leaf net
+(about 60 ps at TT) get a delay cell of the tree of their own. A clock gate
+whose enable is within 10 ps of failing at slow gets one delay cell (18 ps
+at slow) ahead of its clock, as long as the paths that its registers
+launch keep those 10 ps and the enable keeps its hold. The margin is
+there because the flow's extraction and sign-off differ by several ps on
+a path that crosses the die.
 Each partition is hardened with its own tree, and the top sees it through the
 partition's timing view, whose clock arcs include that tree. The trunk routes
 on M5 and M6, because M7 leaves only minimum-width wires between its reserved
