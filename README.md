@@ -130,8 +130,9 @@ minutes 55 seconds on 15 cores, at commit 954e121 in 13 minutes 4
 seconds on 15 cores, and at commit 22a5557 in 18 minutes 33 seconds on 7
 cores, with the partition's ECO running beside it, at commit 479828a
 in 17 minutes 46 seconds on 15 cores, at commit 1d05d01 in 16 minutes
-15 seconds on 7 cores, with the top's flow running beside it, and at commit
-e8efae9 in 13 minutes 38 seconds on 15 cores.
+15 seconds on 7 cores, with the top's flow running beside it, at commit
+e8efae9 in 13 minutes 38 seconds on 15 cores, and at commit ac87eef in 14
+minutes 1 second on 15 cores.
 
 `make signoff` builds both levels to GDS and their hand-off views (`make
 views`: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC), runs
@@ -146,8 +147,8 @@ partition stages `make link-synth` to `make link-route`, `make link-eco`,
 `make link-views`, the top stages `make top-synth`, `make top-floorplan`,
 `make top-place`, `make top-cts`, `make top-grt`, `make top-route`,
 `make top-eco1`, `make top-eco2` (the two rounds of repair and reroute on
-the routed top), `make top-eco` (the clock-layer ECO after them), `make
-top-gds` and `make top-views`,
+the routed top), `make top-eco` (the clock-layer ECO's two stages and
+the closing ECO after them), `make top-gds` and `make top-views`,
 `make scripts-tests` (the bad cases of the own checks), `make pin-orders`
 (the pin orders in `doc/pins`), `make port-distance` (each top port's
 distance to its registers), `make top-paths` (the failing setup paths of a
