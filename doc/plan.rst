@@ -782,17 +782,6 @@ at slow) ahead of its clock, as long as the paths that its registers
 launch keep those 10 ps and the enable keeps its hold. The margin is
 there because the flow's extraction and sign-off differ by several ps on
 a path that crosses the die.
-
-A clock-layer repair then routes again every clock net that is still off
-its layers. The clock-layer rule lets a trunk net use M2 to M4 only within
-one row height of one of its pins, and the output of a clock gate's delay
-buffer often lies under two rows from the input of the next one. Each hole
-in the repair's M2 to M4 blockage therefore stays one M4 pitch inside the
-rule's window and is cut back halfway to any nearby pin of the round, the
-net's own pins included, so that no wire below M5 can join two pins. A
-net that fails is tried again with the signal wires near its pins taken
-off and routed after it, and then with holes one M4 wire inside the
-window. A leaf net takes the signal wires off its breaking shapes at once.
 Each partition is hardened with its own tree, and the top sees it through the
 partition's timing view, whose clock arcs include that tree. The trunk routes
 on M5 and M6, because M7 leaves only minimum-width wires between its reserved

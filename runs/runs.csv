@@ -77,3 +77,4 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,no
 2026-12-29-top-fifth-layout,2026-12-29,d7283b8,eqm_top,global route and clock pre-route,-0.046,,0.010,0,,,,RTL of f28a962 on the partition views of 2026-12-28-link-clock-eco; floorplan to global route 3 h 23 min; 0 overflow; clock pre-route 0 markers with 61 trunk shapes over the rule; detailed route started and not finished in this session
 2026-12-29-top-fifth-layout,2026-12-29,2e9a3ed,eqm_top,detailed route ECO rounds clock-layer ECO and final (fifth layout),-0.0246,,0.0073,,0,,,route 3 h 13 min ending with 195 markers; ECO round 1 0 markers; round 2 0 markers (slack -24.6 ps setup and +7.3 ps hold read on round 1's extraction); clock-layer rule 54 trunk and 119 leaf shapes left (leaf pass not kept with 7 markers)
 2026-12-29-top-fifth-layout,2026-12-29,324e5f6,eqm_top,clock-layer stages closing ECO and sign-off (fifth layout),0.0072,0.000,0.0011,,0,7355.5,,second clock-layer stage 173 to 59 shapes; closing ECO 2 signal 2 clock 2 gate-delay and 1 hold buffers with 0 markers; signoff PASS 29 checks recorded; flat timing +4.2 ps and +1.1 ps; clock tree 98.6 ps; clock-layer rule 60
+2026-12-29-top-clock-repair,2026-12-29,34fdcba,eqm_top,clock layer repair and sign-off (fifth layout),0.0067,,0.0012,,5,,,repair rounds 1 to 3 took the clock-layer rule from 60 to 34 shapes (0 leaf); signoff FAIL: one short between two clock nets and four corner-spacing errors (routing and LVS) and two pins at 328.6 ps (electrical); flow set back to the signed-off layout

@@ -8,7 +8,6 @@ TOP_RTL ?= $(FLOW_ROOT)/rtl/common/eqm_pkg.sv $(FLOW_ROOT)/rtl/common/eqm_sync.s
 TOP_CPUS ?= 0-7
 TOP_RESULTS = $(TOP_WORK)/results/asap7/eqm_top/base
 TOP_LOGS = $(TOP_WORK)/logs/asap7/eqm_top/base
-TOP_REPORTS = $(TOP_WORK)/reports/asap7/eqm_top/base
 TOP_STAMPS = $(TOP_WORK)/stamps
 TOP_FLOORPLAN = $(TOP_WORK)/floorplan
 TOP_SCRIPTS = $(FLOW_ROOT)/flow/eqm_top
@@ -52,8 +51,7 @@ TOP_CLOCK_ECO_INPUTS = $(TOP_STAMPS)/eco2.hash $(addprefix $(TOP_SCRIPTS)/,clock
 TOP_CLOCK_ECO2_INPUTS = $(TOP_STAMPS)/clock_eco.hash $(addprefix $(TOP_SCRIPTS)/,clock_layer_eco.tcl clock_preroute.tcl)
 TOP_CLOSE_ECO_INPUTS = $(TOP_STAMPS)/clock_eco2.hash \
   $(addprefix $(TOP_SCRIPTS)/,close_extract.tcl close_eco.tcl eco.tcl trunk.tcl clock_layers.tcl clock_layer_eco.tcl clock_preroute.tcl)
-TOP_REPAIR_INPUTS = $(TOP_STAMPS)/close_eco.hash $(addprefix $(TOP_SCRIPTS)/,clock_layer_repair.tcl clock_preroute.tcl eco.tcl)
-TOP_FINAL_INPUTS = $(TOP_STAMPS)/repair.hash $(TOP_LINK_GDS) $(TOP_SCRIPTS)/final_rc.tcl
+TOP_FINAL_INPUTS = $(TOP_STAMPS)/close_eco.hash $(TOP_LINK_GDS) $(TOP_SCRIPTS)/final_rc.tcl
 TOP_IR_INPUTS = $(TOP_STAMPS)/floorplan.hash $(TOP_SCRIPTS)/ir.tcl $(TOP_SCRIPTS)/bumps.tcl
 
 # Each stage hashes its own section of the config, so that a setting of a
@@ -107,10 +105,7 @@ $(TOP_STAMPS)/clock_eco2.hash: $(TOP_STAMPS)/clock_eco.hash top-hash-force
 $(TOP_STAMPS)/close_eco.hash: $(TOP_STAMPS)/clock_eco2.hash top-hash-force
 	$(call top_hash,$@,$(TOP_CLOSE_ECO_INPUTS),,slew $(TOP_CLOSE_SLEW) clock $(TOP_CLOSE_CLOCK_SLEW) gate $(TOP_CLOSE_GATE_MARGIN))
 
-$(TOP_STAMPS)/repair.hash: $(TOP_STAMPS)/close_eco.hash top-hash-force
-	$(call top_hash,$@,$(TOP_REPAIR_INPUTS),,rounds $(TOP_REPAIR_ROUNDS))
-
-$(TOP_STAMPS)/final.hash: $(TOP_STAMPS)/repair.hash top-hash-force
+$(TOP_STAMPS)/final.hash: $(TOP_STAMPS)/close_eco.hash top-hash-force
 	$(call top_hash,$@,$(TOP_FINAL_INPUTS),Finishing)
 
 $(TOP_STAMPS)/ir.hash: $(TOP_STAMPS)/floorplan.hash top-hash-force
@@ -296,49 +291,18 @@ $(TOP_RESULTS)/5_9_clock.odb: $(TOP_STAMPS)/clock_eco2.hash $(TOP_RESULTS)/5_8_c
 TOP_CLOSE_SLEW = 300
 TOP_CLOSE_CLOCK_SLEW = 65
 TOP_CLOSE_GATE_MARGIN = 10
-$(TOP_RESULTS)/5_10_close.odb: $(TOP_STAMPS)/close_eco.hash $(TOP_RESULTS)/5_9_clock.odb
+$(TOP_RESULTS)/6_1_fill.odb: $(TOP_STAMPS)/close_eco.hash $(TOP_RESULTS)/5_9_clock.odb
 	@echo "top: closing ECO at $(TOP_ECO_THREADS) threads"
-	@rm -f $(TOP_RESULTS)/6_1_* $(TOP_RESULTS)/5_10_close.* $(TOP_RESULTS)/5_9_clock.spef $(TOP_LOGS)/5_10_*
+	@rm -f $(TOP_RESULTS)/6_1_* $(TOP_RESULTS)/5_9_clock.spef $(TOP_LOGS)/5_10_*
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_SCRIPTS)/close_extract.tcl RUN_LOG_NAME_STEM=5_10_extract
 	$(TOP_ORFS) NUM_CORES=$(TOP_ECO_THREADS) run RUN_SCRIPT=$(TOP_SCRIPTS)/close_eco.tcl RUN_LOG_NAME_STEM=5_10_close \
 	  TOP_CLOSE_SLEW=$(TOP_CLOSE_SLEW) TOP_CLOSE_CLOCK_SLEW=$(TOP_CLOSE_CLOCK_SLEW) TOP_CLOSE_GATE_MARGIN=$(TOP_CLOSE_GATE_MARGIN) \
 	  || { rm -f $@; exit 1; }
 	cp $(TOP_RESULTS)/5_9_clock.skip $(TOP_RESULTS)/6_1_fill.skip
-	$(TOP_CLOCK_ECO) RUN_LOG_NAME_STEM=5_10_clock_leaf TOP_CLOCK_ECO_PASS=leaf || { rm -f $(TOP_RESULTS)/6_1_fill.odb; exit 1; }
-	$(TOP_CLOCK_ECO) RUN_LOG_NAME_STEM=5_10_clock_trunk TOP_CLOCK_ECO_PASS=trunk TOP_CLOCK_ECO_ROUND=9 || { rm -f $(TOP_RESULTS)/6_1_fill.odb; exit 1; }
-	for suffix in sdc skip odb; do mv $(TOP_RESULTS)/6_1_fill.$$suffix $(TOP_RESULTS)/5_10_close.$$suffix; done
+	$(TOP_CLOCK_ECO) RUN_LOG_NAME_STEM=5_10_clock_leaf TOP_CLOCK_ECO_PASS=leaf || { rm -f $@; exit 1; }
+	$(TOP_CLOCK_ECO) RUN_LOG_NAME_STEM=5_10_clock_trunk TOP_CLOCK_ECO_PASS=trunk TOP_CLOCK_ECO_ROUND=9 || { rm -f $@; exit 1; }
 	@grep -h "^close ECO: \|^top ECO closing\|^Clock layer ECO: .*\(break the\|took\|left\)" $(TOP_LOGS)/5_10_*.log
 	@echo "top: closing ECO done"
-
-# The clock layer repair routes again, in rounds, every clock net that
-# still breaks the clock-layer rule (see clock_layer_repair.tcl). A net
-# that fails a round takes the signal wires off its pins in the next one,
-# and wider holes in the one after. A round whose signal step leaves
-# markers goes back to where it began.
-TOP_REPAIR_ROUNDS = 1 2 3 4
-TOP_REPAIR = $(TOP_ORFS) NUM_CORES=$(TOP_ECO_THREADS) run RUN_SCRIPT=$(TOP_SCRIPTS)/clock_layer_repair.tcl
-$(TOP_RESULTS)/6_1_fill.odb: $(TOP_STAMPS)/repair.hash $(TOP_RESULTS)/5_10_close.odb
-	@echo "top: clock layer repair at $(TOP_ECO_THREADS) threads"
-	@rm -f $(TOP_RESULTS)/6_1_* $(TOP_RESULTS)/5_11_repair.* $(TOP_LOGS)/5_11_* $(TOP_REPORTS)/5_11_*
-	cp $(TOP_RESULTS)/5_10_close.sdc $(TOP_RESULTS)/5_11_repair.sdc
-	cp $(TOP_RESULTS)/5_10_close.odb $(TOP_RESULTS)/5_11_repair.odb
-	@for round in $(TOP_REPAIR_ROUNDS); do \
-	  echo "top: clock layer repair, round $$round"; \
-	  cp $(TOP_RESULTS)/5_11_repair.odb $(TOP_RESULTS)/5_11_repair.begin.odb; \
-	  rm -f $(TOP_RESULTS)/5_11_repair.cleared $(TOP_RESULTS)/5_11_repair.pending; \
-	  $(TOP_REPAIR) RUN_LOG_NAME_STEM=5_11_repair_$${round}_clock TOP_REPAIR_ROUND=$$round TOP_REPAIR_STEP=clock || exit 1; \
-	  if grep -q "^Clock layer repair: round .* routes 0 trunk nets and 0 leaf nets" $(TOP_LOGS)/5_11_repair_$${round}_clock.log; then break; fi; \
-	  if [ -s $(TOP_RESULTS)/5_11_repair.cleared ]; then \
-	    $(TOP_REPAIR) RUN_LOG_NAME_STEM=5_11_repair_$${round}_signal TOP_REPAIR_ROUND=$$round TOP_REPAIR_STEP=signal || exit 1; \
-	    if grep -q "^Clock layer repair: database left as it was" $(TOP_LOGS)/5_11_repair_$${round}_signal.log; then \
-	      mv $(TOP_RESULTS)/5_11_repair.begin.odb $(TOP_RESULTS)/5_11_repair.odb; fi; \
-	  fi; \
-	done
-	rm -f $(TOP_RESULTS)/5_11_repair.begin.odb
-	cp $(TOP_RESULTS)/5_11_repair.sdc $(TOP_RESULTS)/6_1_fill.sdc
-	mv $(TOP_RESULTS)/5_11_repair.odb $@
-	@grep -h "^Clock layer repair: .*\(break\|took\|old\|left\|ended\)" $(TOP_LOGS)/5_11_*.log
-	@echo "top: clock layer repair done"
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_STAMPS)/final.hash $(TOP_RESULTS)/6_1_fill.odb
 	@echo "top: final report and GDS with $(if $(TOP_LINK_GDS),the partition's GDS,an empty eqm_link)"
@@ -355,7 +319,7 @@ $(TOP_FLOORPLAN)/ir.rpt: $(TOP_STAMPS)/ir.hash $(TOP_RESULTS)/2_floorplan.odb
 	$(TOP_OPENROAD) $(TOP_SCRIPTS)/ir.tcl > $(TOP_FLOORPLAN)/ir.log 2>&1 || { tail -20 $(TOP_FLOORPLAN)/ir.log; exit 1; }
 	@grep -h "^ir:\|^bumps:\|^Net\|Worstcase IR\|Percentage" $(TOP_FLOORPLAN)/ir.log | tee $@
 
-.PHONY: top-standin top-synth top-floorplan top-place top-cts top-grt top-route top-eco1 top-eco2 top-eco top-repair top-final top-gds top-ir top-views top-image top-image-route
+.PHONY: top-standin top-synth top-floorplan top-place top-cts top-grt top-route top-eco1 top-eco2 top-eco top-final top-gds top-ir top-views top-image top-image-route
 top-standin: $(TOP_WORK)/standin/eqm_link.lef
 top-synth: $(TOP_RESULTS)/1_synth.v
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
@@ -365,8 +329,7 @@ top-grt: $(TOP_RESULTS)/5_1_grt.odb
 top-route: $(TOP_RESULTS)/5_route.odb
 top-eco1: $(TOP_RESULTS)/5_5_eco.odb
 top-eco2: $(TOP_RESULTS)/5_7_eco.odb
-top-eco: $(TOP_RESULTS)/5_10_close.odb
-top-repair: $(TOP_RESULTS)/6_1_fill.odb
+top-eco: $(TOP_RESULTS)/6_1_fill.odb
 top-final: $(TOP_RESULTS)/6_final.odb
 top-gds: $(TOP_RESULTS)/6_final.gds
 top-ir: $(TOP_FLOORPLAN)/ir.rpt

@@ -89,7 +89,7 @@ runs named beside them (records in `runs/`).
 | manufacturability, clock layers, partition | 0 | 0 (1,049 before the clock-layer ECO) | `make manufacturability` on 2026-12-29-top-fifth-layout |
 | manufacturability, padding | 0 | 0 in the partition (7,960 padded cells) and in the routed top (14,624) | `make manufacturability` on 2026-12-29-top-fifth-layout |
 | manufacturability, reserved M7 tracks | 0 | 0 in the partition (no M7) and in the routed top (366,655 M7, V6 and V7 shapes) | `make manufacturability` on 2026-12-29-top-fifth-layout |
-| manufacturability, clock layers, top | 0 | 60 on the fifth layout after its ECO stages, commit 324e5f6: 53 trunk shapes on 28 nets, 7 leaf shapes on one net (173 after the first clock-layer stage: 54 trunk, 119 leaf; fourth layout: 35) | 2026-12-29-top-fifth-layout |
+| manufacturability, clock layers, top | 0 | 60 on the fifth layout after its ECO stages, commit 324e5f6: 53 trunk shapes on 28 nets, 7 leaf shapes on one net (173 after the first clock-layer stage: 54 trunk, 119 leaf; fourth layout: 35); the clock layer repair of commit 34fdcba reached 34 trunk shapes and 0 leaf shapes on a layout that failed sign-off, and is not in the flow | 2026-12-29-top-fifth-layout, 2026-12-29-top-clock-repair |
 | four-state reset (`make four-state`) | no unknown control output | 0 at both levels, RTL of commit f28a962 | 2026-12-29-top-fifth-layout |
 | scan shift through every chain (`make scan-shift`) | every chain | every chain of both levels shifts through on the signed-off layouts: 36 at the top (32 through the partitions), 4 in the partition | 2026-12-29-top-fifth-layout |
 | channels between partitions | at most 12 um | 10.2 um (floorplan from the partition's abstract) | 2026-12-25-top-ir-partition |
@@ -199,12 +199,22 @@ Closed:
 Open:
 
 - The clock-layer rule at the top: 60 shapes on the fifth layout (53
-  trunk shapes on 28 nets, short segments on M2 to M4 where a trunk net's
-  via stack leaves its pin's window of one row height among the other
-  nets' fixed wires, and 7 leaf shapes on `clknet_1_0__leaf__28909_`,
-  whose leaf pass left router markers). Clearing the signal wires out of
-  those windows before the trunk pass, and routing them after it, would
-  give the via stacks room; it has not been tried.
+  trunk shapes on 28 nets and 7 leaf shapes on
+  `clknet_1_0__leaf__28909_`). The clock-layer ECO's trunk rounds open a
+  hole of the rule's full window at each pin, so the windows of two close
+  pins of one net (a delay buffer's output and the next buffer's input)
+  meet, and the router joins them below M5 in neither window; 14 nets
+  and the leaf net kept older wires because their passes left markers.
+  The clock layer repair stage of commit 34fdcba
+  (`flow/eqm_top/clock_layer_repair.tcl`, `make top-repair` at that
+  commit) routes these nets again with smaller holes cut apart between
+  close pins, taking the signal wires off a failed net's pins on its
+  next try. It reached 34 trunk shapes on 14 nets and 0 leaf shapes, but
+  its layout failed sign-off on a short between two clock nets (a
+  restored old wire across a new one, which the stage does not check),
+  four corner-spacing errors and two pins at 328.6 ps against 320 (run
+  2026-12-29-top-clock-repair). The flow was set back to the signed-off
+  layout, and the script stays in the tree outside the build.
 - The top's margins are thin: hold +1.1 ps at FF in sign-off and in the
   flat session (the closing ECO repairs hold without margin on estimates),
   and clock pin slew 59.9 ps at TT against 60 at
@@ -225,7 +235,9 @@ Open:
   (`flow/eqm_top/clock_layer_eco.tcl`) reads its procedures from
   `clock_preroute.tcl` without running that script's passes, but repeats
   its walk that tells trunk nets from leaf nets, which is top-level code
-  there. The closing ECO (`flow/eqm_top/close_eco.tcl`) reads its
+  there. The clock layer repair script, outside the build, repeats the
+  pre-route's hole cutting and its wire decoder. The closing ECO
+  (`flow/eqm_top/close_eco.tcl`) reads its
   procedures from `eco.tcl` the same way, but repeats about 30 lines of its
   top-level code (the legalization of new cells, the check for nets left
   without wires and the database's end), since any change to `eco.tcl`
