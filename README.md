@@ -131,8 +131,9 @@ seconds on 15 cores, and at commit 22a5557 in 18 minutes 33 seconds on 7
 cores, with the partition's ECO running beside it, at commit 479828a
 in 17 minutes 46 seconds on 15 cores, at commit 1d05d01 in 16 minutes
 15 seconds on 7 cores, with the top's flow running beside it, at commit
-e8efae9 in 13 minutes 38 seconds on 15 cores, and at commit ac87eef in 14
-minutes 1 second on 15 cores.
+e8efae9 in 13 minutes 38 seconds on 15 cores, at commit ac87eef in 14
+minutes 1 second on 15 cores, and at commit 48b6378 in 14 minutes 47
+seconds on 15 cores.
 
 `make signoff` builds both levels to GDS and their hand-off views (`make
 views`: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC), runs
